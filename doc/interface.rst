@@ -1,0 +1,511 @@
+Cattail-MIC interface
+=====================
+
+Cattail-MIC serves sixteen edge slots of the PE array and a DMA engine from 32
+single-port banks of 256 x 32 bits (32 KB). This page gives what is seen at the
+ports of the block (``cattail_mic``) and of its hardened quadrant
+(``mic_quad``), the configuration registers, and the outcome wherever two
+requests can meet on one address or resource. Widths use ``S`` for
+``STREAMS_PER_SLOT`` and ``W = max(1, ceil(log2 S))`` for the stream index.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``array_clk``
+     - in
+     - Array clock, 714 ps (1.4 GHz). Slot, configuration-register and bank
+       logic and the DMA engine run on it.
+   * - ``fabric_clk``
+     - in
+     - Fabric clock, 1000 ps, asynchronous to ``array_clk``. The AXI4 and
+       AHB-Lite ports are sampled on it.
+   * - ``array_rst_n``
+     - in
+     - Array reset, active low, asserted asynchronously, released
+       synchronously inside the block.
+   * - ``fabric_rst_n``
+     - in
+     - Fabric reset, active low, asserted asynchronously, released
+       synchronously inside the block.
+
+Both clocks must run while either reset is asserted. In scan shift both
+clocks run at 250 MHz.
+
+Slot interface
+--------------
+
+All slot ports are sampled and driven on ``array_clk``. Slot ``s`` owns bit
+``s`` of each one-bit vector, bits ``[32s+31:32s]`` of each data vector and
+bits ``[Ws+W-1:Ws]`` of ``slot_stream``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``slot_fire``
+     - in
+     - 16
+     - Slot ``s`` fires one of its streams in this cycle.
+   * - ``slot_stream``
+     - in
+     - 16W
+     - Index of the stream that fires. An index of ``S`` or more fires
+       nothing.
+   * - ``slot_wdata``
+     - in
+     - 512
+     - Store data, used when the fired stream is a store stream.
+   * - ``slot_rvalid``
+     - out
+     - 16
+     - Load data of slot ``s`` is valid in this cycle.
+   * - ``slot_rdata``
+     - out
+     - 512
+     - Load data, zero-extended or sign-extended to 32 bits.
+
+A fire sampled at rising edge ``e`` of ``array_clk`` is a load or a store,
+as its stream's ``CTRL`` register says. For a load, ``slot_rvalid[s]`` is
+high and ``slot_rdata`` holds the data from edge ``e + 9`` until edge
+``e + 10``, where the array samples it. The load latency is therefore 10
+cycles for every slot and bank. There is no backpressure: a slot may fire
+every cycle. ``slot_rvalid[s]`` is low in every cycle that returns no load.
+
+A load of a byte returns the byte at the stream address, a halfword load
+returns the halfword at the address with bit 0 cleared, and a word load
+returns the word at the address with bits 1:0 cleared. Byte 0 of a word is
+bits 7:0 (little-endian). With ``CTRL.SIGNED`` set the value is
+sign-extended, otherwise zero-extended. A store always writes the whole word
+at the address with bits 1:0 cleared; the size field of a store stream is
+ignored.
+
+Address streams
+---------------
+
+Each slot owns ``S`` streams. A stream is a four-level loop nest over the
+32 KB byte address space, kept as a current address ``ADDR`` and an index
+``i[n]`` for each level ``n`` (0 is the innermost). Each fire uses ``ADDR``
+as it stands and then advances the stream in the same cycle:
+
+* Level 0 advances unless ``i[0] = LAST0``; otherwise it wraps to 0 and
+  level 1 advances, and so on upward.
+* When level ``n`` advances and every level below it wraps, ``i[n]``
+  increments and ``ADDR`` becomes ``ADDR + STEPn`` modulo 32 KB.
+* When all four levels wrap, the nest restarts: every index is 0 and
+  ``ADDR = BASE``.
+
+``STEPn`` is the step that the compiler precomputes from the strides of the
+nest: ``STEPn = stride[n] - (LAST0 * stride[0] + ... + LAST(n-1) *
+stride[n-1])`` for level ``n``. A level with ``LASTn = 0`` has a count of 1
+and wraps at every advance.
+
+The bank map
+------------
+
+The word address ``w = ADDR[14:2]`` selects row ``w[12:5]`` and bank
+``w[4:0] XOR (M x row)``, where ``M`` is the 5 x 8 matrix in ``BANKMAP0``
+to ``BANKMAP4``. Bank bit ``i`` is ``w[i]`` XOR the parity of
+``BANKMAPi[7:0] AND row``. This is a bijection for any ``M``, and the DMA
+engine uses the same map. Bank ``b`` lies in quadrant ``b / 8``.
+
+Bank conflicts
+--------------
+
+The compiler keeps the accesses fired in one cycle on distinct banks. If two
+or more slots fired in one cycle reach one bank, the lowest-numbered slot
+wins. A losing store is not written. A losing load still returns, with
+``slot_rvalid`` high and data zero, at its normal time. The bank sets its
+bit in ``CONFLICT``. This holds also when the slots address the same word.
+
+Accesses to one bank are performed in fire order. A load fired one cycle
+after a store to the same word returns the stored data, and a store fired
+one cycle after a load to the same word does not change that load's data.
+
+AXI4 subordinate
+----------------
+
+A 128-bit AXI4 subordinate on ``fabric_clk`` gives the tile's DMA engine
+access to every bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Description
+   * - ``axi_awid[3:0]``, ``axi_awaddr[14:0]``, ``axi_awlen[7:0]``,
+       ``axi_awsize[2:0]``, ``axi_awburst[1:0]``, ``axi_awvalid``
+     - in
+     - Write address channel
+   * - ``axi_awready``
+     - out
+     -
+   * - ``axi_wdata[127:0]``, ``axi_wstrb[15:0]``, ``axi_wlast``,
+       ``axi_wvalid``
+     - in
+     - Write data channel
+   * - ``axi_wready``
+     - out
+     -
+   * - ``axi_bid[3:0]``, ``axi_bresp[1:0]``, ``axi_bvalid``
+     - out
+     - Write response channel
+   * - ``axi_bready``
+     - in
+     -
+   * - ``axi_arid[3:0]``, ``axi_araddr[14:0]``, ``axi_arlen[7:0]``,
+       ``axi_arsize[2:0]``, ``axi_arburst[1:0]``, ``axi_arvalid``
+     - in
+     - Read address channel
+   * - ``axi_arready``
+     - out
+     -
+   * - ``axi_rid[3:0]``, ``axi_rdata[127:0]``, ``axi_rresp[1:0]``,
+       ``axi_rlast``, ``axi_rvalid``
+     - out
+     - Read data channel
+   * - ``axi_rready``
+     - in
+     -
+
+Bursts of every type are served: FIXED, INCR (up to 256 beats) and WRAP (2,
+4, 8 or 16 beats), with any size up to 16 bytes. Addresses wrap modulo
+32 KB. Each beat covers the 16 bytes of its aligned address, and word lane
+``j`` of a beat holds bytes ``4j`` to ``4j+3``.
+
+* Writes. A word lane whose four strobes are set is written. A lane with no
+  strobe set is left alone. A lane with some but not all strobes set is not
+  written, and the burst's response is SLVERR. A burst whose ``axi_wlast``
+  does not fall on its last beat also gets SLVERR. ``axi_wready`` is high
+  only for beats of a burst whose address has been accepted, so write data
+  offered ahead of its address waits. ``axi_bvalid`` rises only when every
+  written word of the burst is in its SRAM.
+* Reads. The words of a beat that hold an active byte lane (by size and
+  address) are read; the other words of the beat read as zero. ``axi_rresp``
+  is OKAY.
+* IDs are returned unchanged. One write burst and one read burst are served
+  at a time, each in the order of acceptance, so responses return in order.
+* Throughput. A DMA word is performed only in a bank-cycle that no slot
+  request uses, so the schedule is never delayed. Each quadrant takes one
+  DMA word per cycle.
+
+An offered read beat or write response (``axi_rvalid`` or ``axi_bvalid``
+high) holds its payload until it is accepted, including across an array
+reset.
+
+AHB-Lite subordinate
+--------------------
+
+A 32-bit AHB-Lite subordinate on ``fabric_clk`` holds the configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Description
+   * - ``ahb_hsel``, ``ahb_haddr[12:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
+       ``ahb_hready``
+     - in
+     - Address and data phases
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
+     - out
+     - Transfer response
+
+Only word transfers (``ahb_hsize = 2``) at word-aligned addresses are
+served. Any other NONSEQ or SEQ transfer ends with a two-cycle ERROR response
+and changes nothing. IDLE and BUSY transfers get a zero-wait OKAY. A served
+transfer inserts wait states while it is carried to the array clock and
+back; its data phase ends only after the array side has performed it.
+Unmapped addresses read as zero and ignore writes, with OKAY.
+
+Configuration registers
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - ``0x0000``
+     - ``ID``
+     - RO
+     - [31:8] ``0x4D4943``, [7:0] ``STREAMS_PER_SLOT``
+   * - ``0x0010 + 4i`` (i = 0 to 4)
+     - ``BANKMAPi``
+     - RW
+     - [7:0] row ``i`` of the bank map ``M``
+   * - ``0x0030``
+     - ``CONFLICT``
+     - RW1C
+     - [31:0] bit ``b`` is set when bank ``b`` saw a conflict; writing 1
+       clears it. A conflict in the cycle of the clear leaves the bit set.
+   * - ``0x1000 + 0x100s + 0x40k``
+     - stream ``k`` of slot ``s``
+     -
+     - the stream registers below, for ``k < S``
+
+Stream registers, as offsets from the stream's base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+   * - ``0x00``
+     - ``CTRL``
+     - RW
+     - [0] ``STORE`` (1 store, 0 load), [2:1] ``SIZE`` (0 byte, 1 halfword,
+       2 word; 3 reads as a word), [3] ``SIGNED``. A write restarts the
+       stream.
+   * - ``0x04``
+     - ``BASE``
+     - RW
+     - [14:0] start address in bytes
+   * - ``0x08 + 4n`` (n = 0 to 3)
+     - ``LASTn``
+     - RW
+     - [12:0] count of level ``n`` minus one
+   * - ``0x18 + 4n`` (n = 0 to 3)
+     - ``STEPn``
+     - RW
+     - [14:0] address step of level ``n``, modulo 32 KB
+   * - ``0x28``
+     - ``ADDR``
+     - RO
+     - [14:0] the address that the next fire uses
+
+Every register is zero after an array reset, so a stream then loads byte 0 on
+each fire. Writing ``CTRL`` sets ``ADDR = BASE`` and every index to 0. A
+write to any other stream register changes only that field; ``ADDR`` and the
+indices change only on a fire or a restart.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two or more slots on one bank in one cycle
+     - Lowest slot wins; losing loads return zero, losing stores are dropped;
+       ``CONFLICT`` bit set.
+   * - A store and a load to one word in successive cycles
+     - Performed in fire order: the later load sees the store.
+   * - A slot access and a DMA word on one bank
+     - The slot access is performed; the DMA word waits in the bank for a
+       cycle that no slot request uses. Between a DMA access and schedule
+       accesses to one word the order is free.
+   * - A DMA read and a DMA write in flight to one word
+     - The order is free: the read returns the old or the new word, unless
+       the write's response was received before the read's address was
+       offered, when it returns the new word.
+   * - A configuration write to a stream while it fires
+     - Fires sampled before the edge that samples the write's address phase
+       use the old value; fires sampled after the edge that ends its data
+       phase use the new value. Fires in between use either, the same for
+       every field of the register.
+   * - A bank map write while accesses are in flight
+     - The order is free; the map is changed only while the array is idle.
+   * - AHB or AXI4 during a reset
+     - See the reset section below.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in each clock domain that it reaches. Inside the block every
+register that can take a fire, a DMA word or a configuration access is reset
+from the last stage of the array reset pipeline, so no port accepts a
+transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``array_rst_n`` alone
+     - Streams, configuration registers, the bank map and the conflict log are
+       cleared. Loads in flight are dropped (no ``slot_rvalid``). Stores
+       fired in the last 8 cycles before the assertion may or may not be
+       written. SRAM contents are otherwise kept. The DMA engine and every
+       DMA word held in a bank are cleared. AHB transfers end with ERROR and
+       change nothing. AXI4 accepts no new address. Each accepted write burst
+       has its remaining beats taken and discarded and gets SLVERR on B; each
+       accepted read burst is completed with zero data and SLVERR up to
+       ``axi_rlast``. Words of an interrupted write burst may or may not have
+       been written.
+   * - ``fabric_rst_n`` alone
+     - The AXI4 and AHB-Lite front ends are cleared: ``axi_awready``,
+       ``axi_wready``, ``axi_bvalid``, ``axi_arready`` and ``axi_rvalid`` are
+       low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. Bursts in
+       flight end at the reset: the DMA engine aborts them, drops its queues
+       and collected results and cancels the DMA words held in banks. Words
+       already written stay. Slot traffic and the configuration registers are
+       not affected. An AHB write in flight may or may not have been
+       performed.
+
+The minimum assertion of either reset is 4 cycles of the slower clock in the
+mode (4 ns in functional mode, 16 ns in scan shift). This lets each
+synchronizer clear, and the DMA engine's clearing period (below) drain the
+bank pipeline before the fabric side reopens.
+
+First legal access after a reset. Edges are counted from the first rising
+edge of the clock that comes at least a setup time after the reset's
+release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - First access that is taken
+   * - Slot fire
+     - The fire sampled at ``array_clk`` edge 5 after ``array_rst_n`` rises.
+       Fires sampled at edges 1 to 4 are ignored.
+   * - AXI4 address
+     - When ``axi_awready`` or ``axi_arready`` rises, at most 16
+       ``fabric_clk`` edges after the later of the two releases in functional
+       mode. Earlier offers wait.
+   * - AHB-Lite transfer
+     - A transfer whose address phase is sampled at ``fabric_clk`` edge 16
+       or later after the later of the two releases is served. Earlier
+       transfers end with ERROR.
+
+Quadrant ports
+--------------
+
+``mic_quad`` holds slots ``4q`` to ``4q+3`` and banks ``8q`` to ``8q+7`` of
+quadrant ``q``, but is the same for all four copies and never needs its own
+index. Local slot ``l`` is slot ``4q + l`` and local bank ``j`` is bank
+``8q + j``. All ports are on ``clk``; every input is registered inside the
+quadrant and every output comes from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Array clock
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous reset from the last stage of the array reset pipeline
+   * - ``slot_fire``, ``slot_stream``, ``slot_wdata``
+     - in
+     - 4, 4W, 128
+     - The four slots' inputs as registered by the edge stations (E1)
+   * - ``slot_rvalid``, ``slot_rdata``
+     - out
+     - 4, 128
+     - Load results (E9), to the edge stations
+   * - ``req_out_valid``
+     - out
+     - 16
+     - Bit ``4l + q``: local slot ``l`` requests a bank of quadrant ``q``
+       (E3)
+   * - ``req_out_bank``, ``req_out_row``, ``req_out_write``,
+       ``req_out_wdata``
+     - out
+     - 12, 32, 4, 128
+     - Local slot ``l``'s request: bank within the quadrant, row, store flag,
+       store data
+   * - ``req_in_valid``
+     - in
+     - 16
+     - Bit ``s``: slot ``s`` requests a bank of this quadrant (the spine
+       wires valid bit ``q`` of each request to quadrant ``q``)
+   * - ``req_in_bank``, ``req_in_row``, ``req_in_write``,
+       ``req_in_wdata``
+     - in
+     - 48, 128, 16, 512
+     - The requests of all 16 slots (registered at E4)
+   * - ``bank_rdata``
+     - out
+     - 256
+     - Word ``j``: local bank ``j``'s read word for the load that won it,
+       zero otherwise (E7)
+   * - ``bank_tag``
+     - out
+     - 128
+     - Bits ``[16j+15:16j]``: one-hot slot of the load that won local bank
+       ``j``, zero otherwise (E7)
+   * - ``ret_rdata``
+     - in
+     - 128
+     - Returned word of each local slot, the OR of both return-select halves
+       (E8, through the spine's OR)
+   * - ``dma_valid``, ``dma_bank``, ``dma_row``, ``dma_write``,
+       ``dma_wdata``
+     - in
+     - 1, 3, 8, 1, 32
+     - One DMA word for a local bank. The engine sends one only to a bank
+       that holds none.
+   * - ``dma_cancel``
+     - in
+     - 1
+     - While high, banks drop their held DMA words and undelivered read
+       results and report nothing.
+   * - ``dma_done``
+     - out
+     - 8
+     - Bit ``j`` pulses once for each DMA word that local bank ``j`` has
+       finished: a write when performed, a read when its word is on
+       ``dma_rdata``. The bank is then free.
+   * - ``dma_rvalid``, ``dma_rbank``, ``dma_rdata``
+     - out
+     - 1, 3, 32
+     - One DMA read word a cycle, with its local bank
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 1, 11, 32
+     - One configuration access, valid for one cycle
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - Read data, valid from ``CFG_READ_CYCLES`` (4) cycles after
+       ``cfg_valid`` until the next read
+   * - ``cfg_conflict``
+     - out
+     - 8
+     - The conflict bits of the local banks
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - Scan enable and the four chains
+
+Quadrant configuration map (``cfg_addr``, bytes): ``0x100l + 0x40k + offset``
+for stream ``k`` of local slot ``l``, with the stream offsets above;
+``0x400 + 4i`` for ``BANKMAPi`` (write only; each quadrant keeps its own
+copy); ``0x430`` for the local conflict bits (write 1 to clear, bits 7:0).
+The spine decodes AHB addresses ``0x1000`` to ``0x1FFF`` into quadrant
+``(addr >> 10) & 3`` and local address ``addr[9:0]``.
+
+Scan
+----
+
+``scan_en`` selects shift in every scan flop and opens every clock gate. The
+block has 19 chains: ``scan_in[4q+i]`` to ``scan_out[4q+i]`` is chain ``i``
+of quadrant ``q``; chains 16 and 17 hold the spine's array-clock registers and
+chain 18 its fabric-clock registers. Synchronizer flops and SRAMs are not in
+any chain. In functional mode ``scan_en`` is low and the scan outputs are
+not used.
