@@ -602,27 +602,11 @@ trunk alone would take about 340 ps, which would still leave the 645 ps limit
 met, but with little room. Cells are most of the delay, so the insertion
 scales by about 0.81 at TT and 0.67 at FF.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Target mean register insertion (ps)
-     - Tolerance (ps)
-   * - SS
-     - 450
-     - 50
-   * - TT
-     - 365
-     - 40
-   * - FF
-     - 300
-     - 35
-
-These targets stand until the tree is built, and are then replaced by the
-figures measured in runs/. The slot port budgets count from this mean
-arrival, and the array's adjacent flops must be clocked at it. That is an
-integration requirement, set out in *Cattail-MIC integration notes, Slot
-timing*.
+These figures are targets until the tree is built, and are then replaced by
+the insertion measured in runs/. The slot port budgets count from the mean
+arrival, and the array's adjacent flops must be clocked at it. The targets at
+each corner, with their tolerances, are handed over as an integration
+requirement in *Cattail-MIC integration notes, Slot timing*.
 
 The fabric clock has an ordinary tree at the spine's west end, where its
 front ends sit. In scan shift both clocks run at 250 MHz.

@@ -1,0 +1,204 @@
+Cattail-MIC integration notes
+=============================
+
+Cattail-MIC is placed once in each tile, on the west side of the PE array, so
+that its sixteen slots face the array's edge flops. It needs two clocks, two
+resets, the array's edge flops clocked as set out below, a NoC port for AXI4
+and AHB-Lite, and power on M8. Every port and register is specified in
+*Cattail-MIC interface*. These notes cover what the chip must provide and
+what the block assumes of its neighbours.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Functional mode
+     - Scan shift
+     - Notes
+   * - ``array_clk``
+     - 714 ps (1.4 GHz at SS)
+     - 4 ns
+     - enters at the west edge on the spine's centre line and drives the
+       block's own H-tree
+   * - ``fabric_clk``
+     - 1000 ps, asynchronous to ``array_clk``
+     - 4 ns
+     - same clock as the NoC router's port
+
+Both clocks must run while either reset is asserted, since each reset is
+released through synchronizers in both domains. The block is timed with
+20 ps of setup and 8 ps of hold uncertainty on each clock. Every path between
+the clocks is bounded inside the block, so the chip needs no exception
+between them beyond declaring the clocks asynchronous.
+
+Resets
+------
+
+``array_rst_n`` and ``fabric_rst_n`` are active low, may be asserted
+asynchronously and independently, and are released synchronously inside the
+block. Either may be asserted alone while the other domain carries traffic.
+What each does to transfers in flight, the minimum assertion length of each
+in each mode, and the first access taken after each release are given in
+*Cattail-MIC interface, Resets*. The chip's reset controller must meet those
+lengths with both clocks running, and the array's schedule and the NoC must
+not count on an access offered before the first legal one.
+
+Note that an array reset alone clears the bank map and every stream register,
+so software must configure the column again before the schedule restarts,
+while SRAM contents are kept as that section describes.
+
+Slot timing
+-----------
+
+The slot ports are timed against the array's edge flops beside the west edge:
+250 ps for inputs and 285 ps for outputs, out of the 694 ps left after
+uncertainty. These budgets only hold if the array's flops are clocked at the
+same time as the block's own registers.
+
+Inside the block ``array_clk`` runs through an H-tree of about 372 um to each
+quadrant's tap and then through the quadrant's own tree, so the block's
+registers are clocked well after the edge of the ``array_clk`` pin. Consider a
+load leaving E10 if the array's flops were aligned to the pin. The trunk alone
+takes about 340 ps at the plan's signal wire speed, the output then needs
+340 + 285 = 625 ps of the 694 ps, and the 69 ps left is less than the flop's
+own clock-to-Q (81 ps at SS). Loads would fail setup, and slot inputs, which
+the array would launch hundreds of picoseconds before the block's registers
+capture, would fail hold. An SDC that assumes matching latency on both sides
+signs off clean and hides all of this, so the chip must build what it
+assumes.
+
+We therefore hand over the following as an integration requirement. The
+array's flops that drive ``slot_fire``, ``slot_stream`` and ``slot_wdata`` and
+that sample ``slot_rvalid`` and ``slot_rdata`` must see their clock edge later
+than the edge at the ``array_clk`` pin by the block's mean register
+insertion, within the tolerance below, at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Array flop clock arrival after the ``array_clk`` pin (ps)
+     - Tolerance (ps)
+   * - SS, 0.63 V, 100 C
+     - 450
+     - 50
+   * - TT
+     - 365
+     - 40
+   * - FF
+     - 300
+     - 35
+
+These are targets derived in *Cattail-MIC specification, Clocks*. Once the
+block's tree is built, the measured mean insertion at each corner from the
+run records replaces them, and the chip's tree is balanced to that figure.
+
+On the block's side, the slot budgets count from the mean clock arrival at
+its registers (``at_mean_arrival`` in the block's SDC), not from the pin. The
+edge stations, which hold the slot registers E1 and E10 beside the pins, are
+clocked off the H-tree and built to match the quadrants' insertion, and
+sign-off holds every register on a port path within 30 ps of the mean. To
+let an array flop anywhere in the window meet setup and hold, the block's SDC
+widens the slot budgets by the SS tolerance: inputs at 300 ps max and -50 ps
+min, outputs at 335 ps max and -50 ps min. The specification's 250 ps and
+285 ps are then met with the tolerance to spare.
+
+Slot ports have no backpressure. The array samples a load at the edge 10
+cycles after the edge that sampled its fire, for every slot and bank, and
+``slot_rvalid`` is low in every other cycle.
+
+AXI4
+----
+
+The AXI4 subordinate serves the tile's DMA engine on ``fabric_clk``, with
+128-bit data, 4-bit IDs and 15-bit addresses. Its ports are timed with 500 ps
+outside the block on both inputs and outputs, for a NoC router across the
+tile. The rules below are what the DMA engine's driver must respect. The full
+behaviour is in *Cattail-MIC interface, AXI4 subordinate*.
+
+* One write burst and one read burst are served at a time, each in order of
+  acceptance. Responses return in the same order, and IDs are returned
+  unchanged, so issuing several IDs gains nothing.
+* Write data offered before its address waits: ``axi_wready`` is high only
+  for beats of a burst whose address has been accepted.
+* Only whole words are written. A beat lane with some but not all of its four
+  strobes set is not written, and the burst ends with SLVERR. Narrow writes
+  of bytes or halfwords therefore always fail.
+* ``axi_bvalid`` rises only once every word of the burst is in its SRAM, so a
+  read offered after a write's response sees the new data.
+* An offered R beat or B response holds its payload until it is accepted,
+  also across an array reset.
+* A DMA word is performed only in a bank-cycle that the schedule leaves idle.
+  A schedule that uses every bank in every cycle stalls the DMA, and the
+  engine's throughput is set by the idle bank-cycles.
+
+The order is free between a DMA access and schedule accesses to the same
+word, and between a DMA read and a DMA write in flight to the same word. The
+compiler must keep such accesses apart in time where it relies on an order.
+
+AHB-Lite
+--------
+
+The AHB-Lite subordinate holds the configuration on ``fabric_clk``, timed
+like AXI4. Only word transfers at word-aligned addresses are served, and
+other sizes end with ERROR. Every served transfer is carried to the array
+clock and back, so it inserts several wait states, and the host should not
+expect zero-wait configuration writes. While the array domain is in reset,
+transfers end with ERROR and change nothing.
+
+The bank map must only be written while the array is idle, because its
+change is not ordered with accesses in flight. A write to a stream's
+``CTRL`` restarts that stream, and fires around the write use the old or new
+value as *Cattail-MIC interface, Where requests meet* describes.
+
+Power
+-----
+
+The block's supply pins are on M8, with M7 and M8 straps at the top and M5
+and M6 straps in each quadrant. Static IR drop is held to 3% per rail over
+the block, shared as 1.0% inside a quadrant and 2.0% in the top. The chip's
+grid must deliver the supply at the block's M8 pins with its own drop counted
+outside this 3%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - SRAM power at full rate
+     - 2.5 mW each, 80 mW for 32 (estimate)
+     - the specification's figure, no characterized model
+   * - Block power, sustained workload, SS
+     - not yet run
+     - run records
+   * - Block power, sustained workload, TT
+     - not yet run
+     - run records
+   * - Leakage at SS
+     - not yet run
+     - run records
+   * - Static IR drop, worst quadrant
+     - not yet run
+     - run records
+   * - Static IR drop, top
+     - not yet run
+     - run records
+
+Test
+----
+
+``scan_en`` selects shift in every scan flop and opens every clock gate.
+Shift runs at 250 MHz on both clocks, through 19 chains numbered as in
+*Cattail-MIC interface, Scan*. In functional mode the chip holds ``scan_en``
+low. SRAMs and synchronizer flops are not in any chain.
+
+Hand-off views
+--------------
+
+The build writes, for the block and for the quadrant, the GDS, LEF, Liberty
+at each corner, the netlist, the SPEF and the SDC. Until the design is signed
+off, the README says so, and the views come from the best routed database.
