@@ -102,7 +102,7 @@ edge stations, which hold the slot registers E1 and E10 beside the pins, are
 clocked off the H-tree and built to match the quadrants' insertion, and
 sign-off holds every register on a port path within 30 ps of the mean. To
 let an array flop anywhere in the window meet setup and hold, the block's SDC
-widens the slot budgets by the SS tolerance: inputs at 300 ps max and -50 ps
+must widen the slot budgets by the SS tolerance: inputs at 300 ps max and -50 ps
 min, outputs at 335 ps max and -50 ps min. The specification's 250 ps and
 285 ps are then met with the tolerance to spare.
 

@@ -1,0 +1,210 @@
+Cattail-MIC design review
+=========================
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it: area and pin counts against the
+floorplan, budgets across boundaries and corners, the clock and power plans,
+and the design's own hazards. Every finding below comes with the case that
+fails. The fixes are part of *Cattail-MIC specification* and *Cattail-MIC
+interface*. Where no test or run covers a row yet, the table says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The pins of slots 0 to 5 sit beside the north quadrants, about 400
+       wires. Over a quadrant the top has only M7, running north-south, so
+       they all reach the spine through the west column, and a 6 um column
+       has 384 vertical tracks.
+     - serious
+     - The column is 16 um (about 1,000 tracks on M3, M5 and M7), and its
+       vertical wires are counted like the spine crossing.
+     - first top-level global route, overflow in the column: not yet run
+   * - 2
+     - The spine's capacity was taken as every M2 track. Only 6 M2 tracks of
+       a row are usable and the router keeps about 25%, so 2,060 crossing
+       wires fill 78% of a 60 um spine before its own cells route.
+     - serious
+     - Spine of 70 um, quadrants at 2.5:1, block about 440 x 236 um (1.86:1).
+       "About" is read as within 10%, and the floorplan check holds both
+       ratios.
+     - first top-level global route, overflow in the spine: not yet run;
+       floorplan check in CI: not yet run
+   * - 3
+     - Every quadrant received all four valid bits of a request and could not
+       tell its own. A store from slot 0 to bank 3 was also written into banks
+       11, 19 and 27.
+     - serious
+     - The spine wires valid bit ``q`` of each request to quadrant ``q`` only,
+       so ``req_in_`` carries 45 bits a slot.
+     - quadrant unit bench (``mic_quad_unit_tb``), whose model holds all 32
+       banks; block bench scoreboard of every bank: not yet run
+   * - 4
+     - Performed DMA words of the east banks had no path back to the engine,
+       and up to 16 can finish in one cycle.
+     - moderate
+     - Each quadrant reports a done bit for each bank and one read word a
+       cycle on its ``dma_`` outputs. They are collected in each half of the
+       spine and counted in the crossing.
+     - block bench, DMA reads landing in all four quadrants: not yet run
+   * - 5
+     - The four words of an aligned beat always fall into one quadrant, so a
+       linear burst at one ``dma_`` word a cycle moves 5.6 GB/s against the
+       16 GB/s of AXI4 and 16 idle banks.
+     - moderate
+     - The engine keeps a word queue for each quadrant and fills the queues
+       from a window of at least 8 beats.
+     - block bench, sustained workload's DMA bytes per ns: not yet run
+   * - 6
+     - E4-E5 held fan-out, bank match, a 16-way priority and a 41-bit AND-OR
+       ahead of the SRAM's setup, about 626 ps against 517 at SS. Return
+       select A needed a tag compare and a 16:1 mux over 300 um in one cycle.
+     - serious
+     - The request select gets its own register (E5). A one-hot tag of the
+       winning load turns return select A into an AND-OR and B into an OR, and
+       the shifter moves into E9's stage. Latency stays at 10 with one spare
+       cycle.
+     - stage budgets in the specification; placed timing at SS, stage by
+       stage: not yet run
+   * - 7
+     - A fabric reset alone cleared an AXI4 FIFO's write pointer while its
+       read pointer stayed, so stale entries were popped and written into
+       live tiles. An array reset alone did the same to the B FIFO and to the
+       AHB handshake's toggle.
+     - serious
+     - Each asynchronous FIFO and the AHB handshake is reset as one unit from
+       both domains, and neither side leaves reset until the other reports
+       clear. Minimum reset lengths count these synchronizers in the slower
+       clock.
+     - AHB unit bench runs ``array_reset``, ``fabric_reset`` and
+       ``both_reset`` (handshake only); block bench, each reset alone in
+       mid-burst: not yet run
+   * - 8
+     - An AXI4 write burst with beats still to come, or a read burst part-way
+       through, when the array reset asserted never got its B or its RLAST,
+       and the left-over W beats were taken by the next burst.
+     - serious
+     - The fabric front end counts accepted bursts and beats. After an array
+       reset it takes and discards the remaining W beats, returns SLVERR on
+       B, and ends each read with SLVERR beats up to RLAST.
+     - block bench, array reset during a write burst and during a read
+       burst: not yet run
+   * - 9
+     - After the array reset's release, E1 left reset cycles before the
+       quadrants, so a fire in the first cycle was accepted and lost.
+     - moderate
+     - Every unit that accepts a transfer takes its reset from the last stage
+       of the reset pipeline, and the interface gives the first legal cycle.
+     - AHB unit bench (first legal AHB access); block bench, a fire, a DMA
+       word and an AHB access in the first legal cycle: not yet run
+   * - 10
+     - No bound on crossing delay was locked, so a 2 ns ``set_max_delay`` on
+       the Gray pointers would pass while a pointer could be sampled wrong.
+     - moderate
+     - ``max_delay_ns = 0.714`` is locked at the top level.
+     - sign-off check ``sdc`` on the top: not yet run
+   * - 11
+     - The cell ceilings (134,000 and 64,000) are twice the estimates, and no
+       goal bounded clock latency or skew.
+     - moderate
+     - The ceilings stay at twice each estimate, because synthesis settings
+       alone move the count by half, and the 110,000-cell fit is a rule of the
+       plan. Sign-off counts latency and skew one level at a time, so the
+       project's flat clock script judges 645 ps and 120 ps over all levels
+       and fails make signoff when over.
+     - flat clock script in make signoff: not yet run
+   * - 12
+     - M1 rails and M6 straps both ran east-west, and M5 straps only over the
+       SRAMs reached no row elsewhere, so the quadrant's cells had no supply
+       path.
+     - moderate
+     - M1 and M2 follow-pin rails, M5 straps over the whole core, M6 straps,
+       and supply pins on M6.
+     - sign-off checks ``grid`` and ``ir`` on the quadrant: not yet run
+   * - 13
+     - The requirement counts cells as placed, 10 to 15% above the synthesized
+       count, so sizing on synthesis would overshoot 300,000.
+     - moderate
+     - ``STREAMS_PER_SLOT`` is set from the first placement's count, with each
+       level under 110,000 synthesized cells.
+     - cell counts at synthesis and placement in the run records: not yet
+       run
+
+The review also worked these through and found them sound: the bank map is a
+bijection for any ``M``; the ten-register load path gives one latency for
+every slot and bank; a load fired one cycle after a store to the same word
+sees the store; the conflict rules; the locked clock entries bind every
+clock in both modes; the IR split adds to 3%; SLVERR on partial strobes fits
+an SRAM without a write mask; the SRAM row fits the quadrant's outer 42 um;
+and the pin counts fit their edges' tracks.
+
+Second reading
+--------------
+
+A second reading of the fixed plan, aimed at resets of one domain alone and
+at the block's boundary, found four more cases. Each held for the plan as it
+then stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 8 28 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Held for the plan
+     - Fix
+     - Covered by
+   * - 14
+     - A fabric reset alone cleared the FIFOs but left the DMA engine
+       mid-burst. The next burst was then written at the old burst's address
+       and received the old burst's response.
+     - serious
+     - yes
+     - A fabric reset also makes the engine abort its bursts, drop its queues
+       and collected results, and cancel the DMA words held in banks
+       (``dma_cancel``), within a bounded time. The array side reports clear
+       only after that.
+     - block bench, fabric reset alone in mid-burst, then a burst checked
+       against the model: not yet run
+   * - 15
+     - Write data accepted before its address was lost in an array reset. The
+       front end then waited for beats that never came, and the write port
+       hung.
+     - serious
+     - yes
+     - ``axi_wready`` is high only for beats of a burst whose address has been
+       accepted.
+     - block bench, W offered ahead of AW across an array reset: not yet run
+   * - 16
+     - An array reset cleared the FIFOs behind R and B, so an R beat or B
+       response already offered was withdrawn or changed, which AXI4 forbids.
+     - serious
+     - yes
+     - The R and B output registers are reset only by the fabric reset and
+       hold an offered beat until it is accepted.
+     - block bench, array reset while ``axi_rvalid`` or ``axi_bvalid`` is
+       high and ready is low: not yet run
+   * - 17
+     - Slot port timing closed only with an array clock latency that the plan
+       never stated. With the array's flops aligned to the ``array_clk`` pin, a
+       load needs 340 ps of trunk plus 285 ps outside, 625 of 694 ps, which
+       leaves 69 ps for an 81 ps clock-to-Q. Loads fail setup and slot inputs
+       fail hold, while an SDC that assumes matching latency signs off clean.
+     - serious
+     - yes
+     - The array's adjacent flops must be clocked at the block's mean
+       register insertion (target 450 ps at SS, within 50 ps), handed over as
+       an integration requirement. The slot budgets count from that mean, and
+       the edge stations are built to match it.
+     - sign-off port-skew check on the top and the measured mean insertion
+       in the run records: not yet run
