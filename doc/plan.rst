@@ -198,8 +198,8 @@ carries each transfer to the array clock, where it becomes one access on the
 The AXI4 and AHB-Lite behaviour, the register map, and what each reset does
 to transfers in flight are given in *Cattail-MIC interface* (sections AXI4
 subordinate, AHB-Lite subordinate, Configuration registers and Resets).
-Every path between the two clocks is bounded by ``set_max_delay`` of one array
-period (714 ps), and no path between them is false.
+Every path between the two clocks is bounded for setup by ``set_max_delay`` of
+one array period (714 ps).
 
 Timing budgets
 --------------
@@ -637,8 +637,8 @@ order 0 to 15, ``bank_`` in bank order, ``dma_``, ``cfg_`` and ``scan_``. With
 about 10,000 along the edge, so one pin on every other track of either layer
 uses 37% of the sites.
 
-The SRAMs sit in a row along the outer edge, in four facing pairs. The right
-SRAM of each pair is flipped so that both pin edges face a shared channel,
+The SRAMs sit in a row along the outer edge, in four facing pairs. The left
+SRAM of each pair is flipped (MY) so that both pin edges face a shared channel,
 which holds the pair's request selects, held DMA words and read buffering.
 The fakeram inputs need 50 ps of hold at every corner, so the channel keeps
 room for about five hold buffers an input. The streams sit nearest the
