@@ -1,0 +1,41 @@
+# Cattail-MIC build. Tool command lines stand in tools/tools.mk, the levels' rules in mk/.
+
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+
+# ASAP7 at SS: every Vt, then the SRAM last, since the first library sets the units
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+KIT_VTS := RVT LVT SLVT
+KIT_LIBS_SS := $(foreach vt,$(KIT_VTS), \
+  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(KIT_LIB_DIR)/fakeram7_256x32.lib
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+
+# Content hash of a stage's inputs. The file is rewritten only when its content changes, so a stage is redone
+# only then, also where the build folder comes back beside a fresh checkout with new file dates.
+# $(1): settings as text, $(2): input files
+define content_hash
+	@mkdir -p $(@D)
+	@( echo '$(strip $(1))'; sha256sum $(2) ) > $@.tmp || { rm -f $@.tmp; exit 1; }
+	@if cmp -s $@.tmp $@; then rm -f $@.tmp; else mv -f $@.tmp $@; echo "inputs changed: $@"; fi
+endef
+
+.PHONY: all FORCE
+FORCE:
+
+include tools/tools.mk
+-include mk/*.mk

@@ -1,0 +1,74 @@
+# Quadrant (mic_quad): synthesis, floorplan, placement, abstract views and checks
+
+QUAD_OUT ?= $(BUILD)/mic_quad
+QUAD_FUNC_SDC := constraints/mic_quad.func.sdc
+QUAD_SHIFT_SDC := constraints/mic_quad.shift.sdc
+QUAD_CONFIG := signoff/mic_quad.toml
+
+# Sources from the design description, once it exists; until then every RTL file
+QUAD_DESIGN := designs/mic_quad.json
+QUAD_RTL ?= $(or $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(QUAD_DESIGN) 2>/dev/null),rtl/mic_pkg.sv $(filter-out rtl/mic_pkg.sv,$(wildcard rtl/*.sv)))
+
+QUAD_COMMON_TCL := $(sort $(wildcard flow/common/*.tcl))
+QUAD_FLOORPLAN_TCL := flow/mic_quad/setup.tcl flow/mic_quad/floorplan.tcl flow/mic_quad/pins.tcl flow/mic_quad/pdn.tcl
+
+QUAD_ENV = FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_OUT=$(QUAD_OUT) FLOW_HOOKS=$(FLOW_HOOKS) \
+  FLOW_LEFS="$(KIT_LEFS)" FLOW_LIBS="$(KIT_LIBS_SS)" FLOW_SDC=$(QUAD_FUNC_SDC) \
+  FLOW_NETLIST=$(QUAD_OUT)/synth/mic_quad.v
+
+.PHONY: quad-synth quad-floorplan quad-place quad-abstract quad-check quad-early quad-image quad-clean
+all: quad-check quad-abstract
+
+quad-synth: $(QUAD_OUT)/synth/mic_quad.v
+quad-floorplan: $(QUAD_OUT)/floorplan.def
+quad-place: $(QUAD_OUT)/place.def
+quad-abstract: $(QUAD_OUT)/abstract/mic_quad.lef $(QUAD_OUT)/abstract/mic_quad.lib
+quad-image: $(QUAD_OUT)/place.png
+
+# Synthesis
+$(QUAD_OUT)/synth/inputs.hash: FORCE
+	$(call content_hash,$(TOOLS_ID) $(KIT_LIBS_SS),$(QUAD_RTL) $(QUAD_FUNC_SDC) $(SYNTH_QUAD_SCRIPT))
+
+$(QUAD_OUT)/synth/mic_quad.v: $(QUAD_OUT)/synth/inputs.hash
+	printf '%s\n' $(abspath $(QUAD_RTL)) > $(@D)/files.f
+	SYNTH_LIBS="$(KIT_LIBS_SS)" $(SYNTH_RUN) $(SYNTH_QUAD_SCRIPT) $(@D) $(QUAD_FUNC_SDC) $(@D)/files.f > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	cat $(@D)/counts.rpt
+
+# Floorplan, scan swap, pins and power grid
+$(QUAD_OUT)/floorplan.hash: $(QUAD_OUT)/synth/mic_quad.v FORCE
+	$(call content_hash,$(TOOLS_ID) $(KIT_LEFS),$(QUAD_OUT)/synth/mic_quad.v $(QUAD_FUNC_SDC) $(QUAD_COMMON_TCL) $(QUAD_FLOORPLAN_TCL))
+
+$(QUAD_OUT)/floorplan.def: $(QUAD_OUT)/floorplan.hash
+	$(QUAD_ENV) $(PNR_RUN) $(QUAD_OUT)/floorplan.log flow/mic_quad/floorplan.tcl > /dev/null \
+	  || { tail -20 $(QUAD_OUT)/floorplan.log; exit 1; }
+
+# Placement, scan stitching and design repair
+$(QUAD_OUT)/place.hash: $(QUAD_OUT)/floorplan.hash FORCE
+	$(call content_hash,$(TOOLS_ID),$(QUAD_OUT)/floorplan.hash flow/mic_quad/place.tcl)
+
+$(QUAD_OUT)/place.def: $(QUAD_OUT)/place.hash $(QUAD_OUT)/floorplan.def
+	$(QUAD_ENV) $(PNR_RUN) $(QUAD_OUT)/place.log flow/mic_quad/place.tcl > /dev/null \
+	  || { tail -20 $(QUAD_OUT)/place.log; exit 1; }
+	cat $(QUAD_OUT)/place.counts.rpt
+	head -3 $(QUAD_OUT)/place.timing.rpt
+
+# Views of the placed quadrant for the top level
+$(QUAD_OUT)/abstract/mic_quad.lef $(QUAD_OUT)/abstract/mic_quad.lib &: $(QUAD_OUT)/place.def flow/mic_quad/abstract.tcl
+	$(QUAD_ENV) $(PNR_RUN) $(QUAD_OUT)/abstract.log flow/mic_quad/abstract.tcl > /dev/null \
+	  || { tail -20 $(QUAD_OUT)/abstract.log; exit 1; }
+
+# Picture of the placed quadrant, by the open viewer
+$(QUAD_OUT)/place.png: $(QUAD_OUT)/place.def flow/common/image.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(KIT_LEFS)" FLOW_DEF=$< FLOW_IMAGE=$@ openroad -no_splash -exit flow/common/image.tcl > $(QUAD_OUT)/image.log 2>&1 \
+	  || { tail -20 $(QUAD_OUT)/image.log; exit 1; }
+
+# Floorplan and scan targets on the placed layout
+quad-check: $(QUAD_OUT)/place.def
+	python3 scripts/check_layout.py --def $(QUAD_OUT)/place.def --lef $(KIT_LEFS) --counts $(QUAD_OUT)/place.counts.rpt \
+	  --settings flow/mic_quad/setup.tcl --macro fakeram7_256x32 --pin-layers M3,M5 \
+	  --utilization 0.50,0.66 --aspect 2.07,2.53 --top-layer M6 --scan-chains 4
+
+# Constraints and taps against the specification's limits, before routing
+quad-early: $(QUAD_OUT)/place.def
+	signoff run $(QUAD_CONFIG) --early $(QUAD_OUT)/place.def --out $(QUAD_OUT)/early
