@@ -18,30 +18,39 @@ sdc = ["constraints/mic_quad.shift.sdc"]
 [[macro]]
 name = "fakeram7_256x32"
 
-# Scan flops are swapped in after the floorplan and stitched after global placement, so only the layout has them.
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched by location after global placement"
 
-# Port budgets, from the mean clock arrival at the registers. Returned words pass the shifter ahead of their
-# register, so the spine keeps 100 ps less of the period for them.
+# Port budgets of the specification (Cattail-MIC specification, Quadrant port budgets), counted from the mean
+# clock arrival at the quadrant's registers. The first entry that matches a port binds.
 [[timing.port]]
-name = ["ret_rdata*"]
-input_ns = [0.0, 0.350]
+name = ["req_out_*"]
+output_ns = [-0.030, 0.520]
 
-# Scan chains in shift, with half the shift period on each side
+[[timing.port]]
+name = ["req_in_*"]
+input_ns = [0.0, 0.590]
+
+[[timing.port]]
+name = ["bank_*"]
+output_ns = [-0.030, 0.480]
+
+[[timing.port]]
+name = ["rst_n"]
+input_ns = [0.0, 0.300]
+
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+input_ns = [0.0, 1.0]
+output_ns = [-0.030, 1.0]
 
-# Every other port: the spine's registers are one stage away
+# Slots, returned words, DMA and configuration
 [[timing.port]]
 name = ["*"]
 input_ns = [0.0, 0.450]
-output_ns = [0.0, 0.450]
+output_ns = [-0.030, 0.450]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4

@@ -3,5 +3,4 @@ foreach lef $::env(FLOW_LEFS) {
   read_lef $lef
 }
 read_def $::env(FLOW_DEF)
-gui::set_display_controls "Instances/StdCells/*" visible true
 save_image -resolution 0.1 $::env(FLOW_IMAGE)
