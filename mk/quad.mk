@@ -45,7 +45,7 @@ $(QUAD_OUT)/floorplan.def: $(QUAD_OUT)/floorplan.hash
 
 # Placement, scan stitching and design repair
 $(QUAD_OUT)/place.hash: $(QUAD_OUT)/floorplan.hash FORCE
-	$(call content_hash,$(TOOLS_ID),$(QUAD_OUT)/floorplan.hash flow/mic_quad/place.tcl)
+	$(call content_hash,$(TOOLS_ID),$(QUAD_OUT)/floorplan.hash flow/mic_quad/place.tcl flow/mic_quad/edges.tcl)
 
 $(QUAD_OUT)/place.def: $(QUAD_OUT)/place.hash $(QUAD_OUT)/floorplan.def
 	$(QUAD_ENV) $(PNR_RUN) $(QUAD_OUT)/place.log flow/mic_quad/place.tcl > /dev/null \
