@@ -6,7 +6,8 @@ working concrete cases through it: area and pin counts against the
 floorplan, budgets across boundaries and corners, the clock and power plans,
 and the design's own hazards. Every finding below comes with the case that
 fails. The fixes are part of *Cattail-MIC specification* and *Cattail-MIC
-interface*. Where no test or run covers a row yet, the table says so.
+interface*. Bench runs are named by their ``+test`` argument. Where no run covers a row
+yet, the table says so.
 
 First review
 ------------
@@ -38,7 +39,8 @@ First review
        "About" is read as within 10%, and the floorplan check holds both
        ratios.
      - first top-level global route, overflow in the spine: not yet run;
-       floorplan check in CI: not yet run
+       layout check (``scripts/check_layout.py``) on the placed quadrant's
+       aspect, and on the top's: not yet run
    * - 3
      - Every quadrant received all four valid bits of a request and could not
        tell its own. A store from slot 0 to bank 3 was also written into banks
@@ -46,8 +48,8 @@ First review
      - serious
      - The spine wires valid bit ``q`` of each request to quadrant ``q`` only,
        so ``req_in_`` carries 45 bits a slot.
-     - quadrant unit bench (``mic_quad_unit_tb``), whose model holds all 32
-       banks; block bench scoreboard of every bank: not yet run
+     - every bench run ends with a check of all 32 banks against the model,
+       most directly ``streams``, ``conflicts`` and ``workload``
    * - 4
      - Performed DMA words of the east banks had no path back to the engine,
        and up to 16 can finish in one cycle.
@@ -55,7 +57,7 @@ First review
      - Each quadrant reports a done bit for each bank and one read word a
        cycle on its ``dma_`` outputs. They are collected in each half of the
        spine and counted in the crossing.
-     - block bench, DMA reads landing in all four quadrants: not yet run
+     - bench run ``dma`` (bursts of every type over all four quadrants)
    * - 5
      - The four words of an aligned beat always fall into one quadrant, so a
        linear burst at one ``dma_`` word a cycle moves 5.6 GB/s against the
@@ -63,7 +65,7 @@ First review
      - moderate
      - The engine keeps a word queue for each quadrant and fills the queues
        from a window of at least 8 beats.
-     - block bench, sustained workload's DMA bytes per ns: not yet run
+     - bench run ``workload``, figure ``dma_bytes_per_ns``
    * - 6
      - E4-E5 held fan-out, bank match, a 16-way priority and a 41-bit AND-OR
        ahead of the SRAM's setup, about 626 ps against 517 at SS. Return
@@ -73,8 +75,8 @@ First review
        winning load turns return select A into an AND-OR and B into an OR, and
        the shifter moves into E9's stage. Latency stays at 10 with one spare
        cycle.
-     - stage budgets in the specification; placed timing at SS, stage by
-       stage: not yet run
+     - stage budgets in the specification; the flow's placed timing report
+       by pipeline edge at SS: not yet run
    * - 7
      - A fabric reset alone cleared an AXI4 FIFO's write pointer while its
        read pointer stayed, so stale entries were popped and written into
@@ -85,9 +87,9 @@ First review
        both domains, and neither side leaves reset until the other reports
        clear. Minimum reset lengths count these synchronizers in the slower
        clock.
-     - AHB unit bench runs ``array_reset``, ``fabric_reset`` and
-       ``both_reset`` (handshake only); block bench, each reset alone in
-       mid-burst: not yet run
+     - bench runs ``array_reset``, ``fabric_reset`` and ``reset_sweep``
+       (a reset in each cycle of a transfer between clocks); AHB unit bench
+       runs ``array_reset``, ``fabric_reset`` and ``both_reset``
    * - 8
      - An AXI4 write burst with beats still to come, or a read burst part-way
        through, when the array reset asserted never got its B or its RLAST,
@@ -96,16 +98,15 @@ First review
      - The fabric front end counts accepted bursts and beats. After an array
        reset it takes and discards the remaining W beats, returns SLVERR on
        B, and ends each read with SLVERR beats up to RLAST.
-     - block bench, array reset during a write burst and during a read
-       burst: not yet run
+     - bench run ``array_reset``
    * - 9
      - After the array reset's release, E1 left reset cycles before the
        quadrants, so a fire in the first cycle was accepted and lost.
      - moderate
      - Every unit that accepts a transfer takes its reset from the last stage
        of the reset pipeline, and the interface gives the first legal cycle.
-     - AHB unit bench (first legal AHB access); block bench, a fire, a DMA
-       word and an AHB access in the first legal cycle: not yet run
+     - bench runs ``array_reset`` and ``fabric_reset`` (first legal fire,
+       AXI4 address and AHB access after a quiet reset) and ``reset_min``
    * - 10
      - No bound on crossing delay was locked, so a 2 ns ``set_max_delay`` on
        the Gray pointers would pass while a pointer could be sampled wrong.
@@ -174,8 +175,8 @@ then stood.
        and collected results, and cancel the DMA words held in banks
        (``dma_cancel``), within a bounded time. The array side reports clear
        only after that.
-     - block bench, fabric reset alone in mid-burst, then a burst checked
-       against the model: not yet run
+     - bench run ``fabric_reset`` (a 16-beat write cut after 4 beats, then
+       a write elsewhere)
    * - 15
      - Write data accepted before its address was lost in an array reset. The
        front end then waited for beats that never came, and the write port
@@ -184,7 +185,7 @@ then stood.
      - yes
      - ``axi_wready`` is high only for beats of a burst whose address has been
        accepted.
-     - block bench, W offered ahead of AW across an array reset: not yet run
+     - bench run ``array_reset`` (write data offered ahead of its address)
    * - 16
      - An array reset cleared the FIFOs behind R and B, so an R beat or B
        response already offered was withdrawn or changed, which AXI4 forbids.
@@ -192,8 +193,8 @@ then stood.
      - yes
      - The R and B output registers are reset only by the fabric reset and
        hold an offered beat until it is accepted.
-     - block bench, array reset while ``axi_rvalid`` or ``axi_bvalid`` is
-       high and ready is low: not yet run
+     - bench run ``array_reset`` (R and B responses held across the
+       reset)
    * - 17
      - Slot port timing closed only with an array clock latency that the plan
        never stated. With the array's flops aligned to the ``array_clk`` pin, a
