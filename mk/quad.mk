@@ -16,12 +16,13 @@ QUAD_ENV = FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_OUT=$(QUAD_OUT) FLOW_HOOKS=$(FLOW_
   FLOW_LEFS="$(KIT_LEFS)" FLOW_LIBS="$(KIT_LIBS_SS)" FLOW_SDC=$(QUAD_FUNC_SDC) \
   FLOW_NETLIST=$(QUAD_OUT)/synth/mic_quad.v
 
-.PHONY: quad-synth quad-floorplan quad-place quad-abstract quad-check quad-early quad-image quad-clean
+.PHONY: quad-synth quad-floorplan quad-place quad-clock quad-abstract quad-check quad-early quad-image quad-clean
 all: quad-check quad-abstract
 
 quad-synth: $(QUAD_OUT)/synth/mic_quad.v
 quad-floorplan: $(QUAD_OUT)/floorplan.def
 quad-place: $(QUAD_OUT)/place.def
+quad-clock: $(QUAD_OUT)/clock.def
 quad-abstract: $(QUAD_OUT)/abstract/mic_quad.lef $(QUAD_OUT)/abstract/mic_quad.lib
 quad-image: $(QUAD_OUT)/place.png
 
@@ -52,6 +53,16 @@ $(QUAD_OUT)/place.def: $(QUAD_OUT)/place.hash $(QUAD_OUT)/floorplan.def
 	  || { tail -20 $(QUAD_OUT)/place.log; exit 1; }
 	cat $(QUAD_OUT)/place.counts.rpt
 	head -3 $(QUAD_OUT)/place.timing.rpt
+
+# Clock tree and timing repair
+$(QUAD_OUT)/clock.hash: $(QUAD_OUT)/place.hash FORCE
+	$(call content_hash,$(TOOLS_ID),$(QUAD_OUT)/place.hash flow/mic_quad/clock.tcl)
+
+$(QUAD_OUT)/clock.def: $(QUAD_OUT)/clock.hash $(QUAD_OUT)/place.def
+	$(QUAD_ENV) $(PNR_RUN) $(QUAD_OUT)/clock.log flow/mic_quad/clock.tcl > /dev/null \
+	  || { tail -20 $(QUAD_OUT)/clock.log; exit 1; }
+	cat $(QUAD_OUT)/clock.counts.rpt $(QUAD_OUT)/clock.tree.rpt
+	head -3 $(QUAD_OUT)/clock.timing.rpt
 
 # Views of the placed quadrant for the top level
 $(QUAD_OUT)/abstract/mic_quad.lef $(QUAD_OUT)/abstract/mic_quad.lib &: $(QUAD_OUT)/place.def flow/mic_quad/abstract.tcl
