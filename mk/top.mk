@@ -1,0 +1,103 @@
+# Block top (cattail_mic): synthesis with the quadrants as black boxes, floorplan, H-tree, placement,
+# clock trees, global route, early sign-off
+
+TOP_OUT ?= $(BUILD)/cattail_mic
+TOP_FUNC_SDC := constraints/cattail_mic.func.sdc
+TOP_SHIFT_SDC := constraints/cattail_mic.shift.sdc
+TOP_CONFIG := signoff/cattail_mic.toml
+TOP_SYNTH_SCRIPT := tools/synth_cattail_mic.tcl
+TOP_THREADS := 4
+TOP_PLACE_DENSITY ?= 0.60
+
+# Sources from the design description, once it exists; until then every RTL file
+TOP_DESIGN := designs/cattail_mic.json
+TOP_RTL ?= $(or $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN) 2>/dev/null),rtl/mic_pkg.sv $(filter-out rtl/mic_pkg.sv,$(wildcard rtl/*.sv)))
+
+# The quadrant's views from its placement
+QUAD_VIEWS ?= $(BUILD)/mic_quad/abstract
+TOP_LEFS = $(KIT_LEFS) $(QUAD_VIEWS)/mic_quad.lef
+TOP_LIBS = $(KIT_LIBS_SS) $(QUAD_VIEWS)/mic_quad.lib
+
+TOP_COMMON_TCL := $(sort $(wildcard flow/common/*.tcl))
+TOP_FLOORPLAN_TCL := flow/cattail_mic/floorplan.tcl flow/cattail_mic/pins.tcl flow/cattail_mic/pdn.tcl
+TOP_PLACE_TCL := flow/cattail_mic/place.tcl flow/cattail_mic/htree.tcl
+TOP_CLOCK_TCL := flow/cattail_mic/clock.tcl flow/cattail_mic/tap_report.tcl
+TOP_GROUTE_TCL := flow/cattail_mic/groute.tcl flow/cattail_mic/path_groups.tcl flow/cattail_mic/tap_report.tcl
+
+TOP_ENV = FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_OUT=$(TOP_OUT) FLOW_HOOKS=$(FLOW_HOOKS) \
+  FLOW_LEFS="$(TOP_LEFS)" FLOW_LIBS="$(TOP_LIBS)" FLOW_SDC=$(TOP_FUNC_SDC) \
+  FLOW_NETLIST=$(TOP_OUT)/synth/cattail_mic.v TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY)
+
+# Every stage of the top runs on four threads
+$(TOP_OUT)/%: SYNTH_THREADS := $(TOP_THREADS)
+$(TOP_OUT)/%: PNR_THREADS := $(TOP_THREADS)
+
+.PHONY: top-synth top-floorplan top-place top-clock top-groute top-htree-report top-early top-image
+top-synth: $(TOP_OUT)/synth/cattail_mic.v
+top-floorplan: $(TOP_OUT)/floorplan.def
+top-place: $(TOP_OUT)/place.def
+top-clock: $(TOP_OUT)/clock.def
+top-groute: $(TOP_OUT)/groute.def
+top-image: $(TOP_OUT)/groute.png
+
+# Synthesis
+$(TOP_OUT)/synth/inputs.hash: FORCE
+	$(call content_hash,$(TOOLS_ID) $(KIT_LIBS_SS),$(TOP_RTL) $(TOP_FUNC_SDC) $(TOP_SYNTH_SCRIPT) $(QUAD_VIEWS)/mic_quad.lib)
+
+$(TOP_OUT)/synth/cattail_mic.v: $(TOP_OUT)/synth/inputs.hash
+	printf '%s\n' $(abspath $(TOP_RTL)) > $(@D)/files.f
+	SYNTH_LIBS="$(TOP_LIBS)" $(SYNTH_RUN) $(TOP_SYNTH_SCRIPT) $(@D) $(TOP_FUNC_SDC) $(@D)/files.f > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	cat $(@D)/counts.rpt
+
+# Floorplan: quadrants, pins and power grid
+$(TOP_OUT)/floorplan.hash: $(TOP_OUT)/synth/cattail_mic.v FORCE
+	$(call content_hash,$(TOOLS_ID) $(KIT_LEFS),$(TOP_OUT)/synth/cattail_mic.v $(QUAD_VIEWS)/mic_quad.lef $(TOP_FUNC_SDC) $(TOP_COMMON_TCL) $(TOP_FLOORPLAN_TCL))
+
+$(TOP_OUT)/floorplan.def: $(TOP_OUT)/floorplan.hash
+	$(TOP_ENV) $(PNR_RUN) $(TOP_OUT)/floorplan.log flow/cattail_mic/floorplan.tcl > /dev/null \
+	  || { tail -20 $(TOP_OUT)/floorplan.log; exit 1; }
+	cat $(TOP_OUT)/floorplan.rpt
+
+# H-tree and placement
+$(TOP_OUT)/place.hash: $(TOP_OUT)/floorplan.hash FORCE
+	$(call content_hash,$(TOOLS_ID) $(TOP_PLACE_DENSITY),$(TOP_OUT)/floorplan.hash $(TOP_PLACE_TCL))
+
+$(TOP_OUT)/place.def: $(TOP_OUT)/place.hash $(TOP_OUT)/floorplan.def
+	$(TOP_ENV) $(PNR_RUN) $(TOP_OUT)/place.log flow/cattail_mic/place.tcl > /dev/null \
+	  || { tail -20 $(TOP_OUT)/place.log; exit 1; }
+	cat $(TOP_OUT)/place.counts.rpt
+	head -3 $(TOP_OUT)/place.timing.rpt
+
+# Trees below the H-tree, timing repair
+$(TOP_OUT)/clock.hash: $(TOP_OUT)/place.hash FORCE
+	$(call content_hash,$(TOOLS_ID),$(TOP_OUT)/place.hash $(TOP_CLOCK_TCL))
+
+$(TOP_OUT)/clock.def: $(TOP_OUT)/clock.hash $(TOP_OUT)/place.def
+	$(TOP_ENV) $(PNR_RUN) $(TOP_OUT)/clock.log flow/cattail_mic/clock.tcl > /dev/null \
+	  || { tail -20 $(TOP_OUT)/clock.log; exit 1; }
+	head -3 $(TOP_OUT)/clock.timing.rpt
+
+# First global route: overflow in the spine and the column, tap arrivals, timing by path group
+$(TOP_OUT)/groute.hash: $(TOP_OUT)/clock.hash FORCE
+	$(call content_hash,$(TOOLS_ID),$(TOP_OUT)/clock.hash $(TOP_GROUTE_TCL))
+
+$(TOP_OUT)/groute.def: $(TOP_OUT)/groute.hash $(TOP_OUT)/clock.def
+	$(TOP_ENV) $(PNR_RUN) $(TOP_OUT)/groute.log flow/cattail_mic/groute.tcl > /dev/null \
+	  || { tail -20 $(TOP_OUT)/groute.log; exit 1; }
+	cat $(TOP_OUT)/groute.regions.rpt $(TOP_OUT)/groute.groups.rpt $(TOP_OUT)/taps.rpt
+
+# Tap arrivals at the quadrant clock pins on the routed estimate; fails when they spread over 15 ps
+top-htree-report: $(TOP_OUT)/groute.def
+	$(TOP_ENV) $(PNR_RUN) $(TOP_OUT)/taps.log flow/cattail_mic/taps.tcl > /dev/null \
+	  || { tail -20 $(TOP_OUT)/taps.log; exit 1; }
+	cat $(TOP_OUT)/taps.rpt
+
+# Picture of the routed estimate, by the open viewer
+$(TOP_OUT)/groute.png: $(TOP_OUT)/groute.def flow/cattail_mic/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(TOP_LEFS)" STAGE_DEF=$(abspath $<) PICTURE=$(abspath $@) openroad -no_splash -exit flow/cattail_mic/picture.tcl > $(TOP_OUT)/picture.log 2>&1 \
+	  || { tail -20 $(TOP_OUT)/picture.log; exit 1; }
+
+# Constraints and taps against the specification's limits, before routing
+top-early: $(TOP_OUT)/groute.def
+	signoff run $(TOP_CONFIG) --early $(TOP_OUT)/groute.def --out $(TOP_OUT)/early
