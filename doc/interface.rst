@@ -345,11 +345,15 @@ transfer while the logic behind it is in reset.
        fired in the last 8 cycles before the assertion may or may not be
        written. SRAM contents are otherwise kept. The DMA engine and every
        DMA word held in a bank are cleared. AHB transfers end with ERROR and
-       change nothing. AXI4 accepts no new address. Each accepted write burst
-       has its remaining beats taken and discarded and gets SLVERR on B; each
-       accepted read burst is completed with zero data and SLVERR up to
-       ``axi_rlast``. Words of an interrupted write burst may or may not have
-       been written.
+       change nothing. ``axi_awready`` and ``axi_arready`` fall within 4
+       ``fabric_clk`` edges of the assertion, and a burst accepted in those
+       edges is handled like any other accepted burst. Each accepted write
+       burst has its remaining beats taken and discarded and gets SLVERR on
+       B. Each accepted read burst is completed with zero data and SLVERR up
+       to ``axi_rlast``, after the beats that had already reached the fabric
+       side, which keep their data and OKAY. A beat or response already
+       offered is held until it is accepted. Words of an interrupted write
+       burst may or may not have been written.
    * - ``fabric_rst_n`` alone
      - The AXI4 and AHB-Lite front ends are cleared: ``axi_awready``,
        ``axi_wready``, ``axi_bvalid``, ``axi_arready`` and ``axi_rvalid`` are
@@ -360,10 +364,23 @@ transfer while the logic behind it is in reset.
        not affected. An AHB write in flight may or may not have been
        performed.
 
+Either reset also takes the link between the two domains down. The DMA
+engine is held in reset, then keeps ``dma_cancel`` high for a clearing period
+of 6 more ``array_clk`` cycles, in which it ignores ``dma_done`` and
+``dma_rvalid``. Only then does it report the link clear, and the fabric side
+reopens. At the minimum reset length ``dma_cancel`` is therefore high for at
+least 12 cycles (4 in the reset, 1 to the first edge after the release, 2 in
+the link synchronizer and 5 of counting). Every ``dma_done`` or
+``dma_rvalid`` pulse that a quadrant does not drop must reach the spine
+within 11 cycles of ``dma_cancel`` rising at its port.
+
 The minimum assertion of either reset is 4 cycles of the slower clock in the
-mode (4 ns in functional mode, 16 ns in scan shift). This lets each
-synchronizer clear, and the DMA engine's clearing period (below) drain the
-bank pipeline before the fabric side reopens.
+mode (4 ns in functional mode, 16 ns in scan shift). The link needs a little
+over one ``array_clk`` cycle of it, because the engine's link-ready flag must
+fall before the fabric side samples it again after the release, or the
+fabric side would reopen on a stale flag. The rest is margin for the
+asynchronous clears of the synchronizers and for scan shift, where both
+clocks run at the same rate.
 
 First legal access after a reset. Edges are counted from the first rising
 edge of the clock that comes at least a setup time after the reset's
@@ -385,6 +402,15 @@ release.
      - A transfer whose address phase is sampled at ``fabric_clk`` edge 16
        or later after the later of the two releases is served. Earlier
        transfers end with ERROR.
+
+The AXI4 figure comes from the link release. After an array reset the
+quadrants leave reset at ``array_clk`` edge 4 and the link synchronizer at
+edge 6. The clearing period ends at edge 12, which is at most 8.6 ns after
+the release. The fabric side's synchronizer passes the link-ready flag by
+``fabric_clk`` edge 11, the front end's own synchronizer by edge 13, and the
+ready outputs rise at edge 14 at the latest. A fabric reset alone is shorter,
+because the array side starts its clearing period 2 ``array_clk`` edges after
+the release.
 
 Quadrant ports
 --------------
