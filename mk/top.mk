@@ -85,7 +85,7 @@ $(TOP_OUT)/groute.hash: $(TOP_OUT)/clock.hash FORCE
 $(TOP_OUT)/groute.def: $(TOP_OUT)/groute.hash $(TOP_OUT)/clock.def
 	$(TOP_ENV) $(PNR_RUN) $(TOP_OUT)/groute.log flow/cattail_mic/groute.tcl > /dev/null \
 	  || { tail -20 $(TOP_OUT)/groute.log; exit 1; }
-	cat $(TOP_OUT)/groute.regions.rpt $(TOP_OUT)/groute.groups.rpt $(TOP_OUT)/taps.rpt
+	cat $(TOP_OUT)/groute.regions.rpt $(TOP_OUT)/groute.groups.rpt $(TOP_OUT)/groute.repaired.groups.rpt $(TOP_OUT)/taps.rpt
 
 # Tap arrivals at the quadrant clock pins on the routed estimate; fails when they spread over 15 ps
 top-htree-report: $(TOP_OUT)/groute.def
