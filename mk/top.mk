@@ -94,9 +94,9 @@ top-htree-report: $(TOP_OUT)/groute.def
 	cat $(TOP_OUT)/taps.rpt
 
 # Picture of the routed estimate, by the open viewer
-$(TOP_OUT)/groute.png: $(TOP_OUT)/groute.def flow/cattail_mic/picture.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(TOP_LEFS)" STAGE_DEF=$(abspath $<) PICTURE=$(abspath $@) openroad -no_splash -exit flow/cattail_mic/picture.tcl > $(TOP_OUT)/picture.log 2>&1 \
-	  || { tail -20 $(TOP_OUT)/picture.log; exit 1; }
+$(TOP_OUT)/groute.png: $(TOP_OUT)/groute.def flow/common/image.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(TOP_LEFS)" FLOW_DEF=$< FLOW_IMAGE=$@ openroad -no_splash -exit flow/common/image.tcl > $(TOP_OUT)/image.log 2>&1 \
+	  || { tail -20 $(TOP_OUT)/image.log; exit 1; }
 
 # Constraints and taps against the specification's limits, before routing
 top-early: $(TOP_OUT)/groute.def
