@@ -8,6 +8,7 @@ TOP_CONFIG := signoff/cattail_mic.toml
 TOP_SYNTH_SCRIPT := tools/synth_cattail_mic.tcl
 TOP_THREADS := 4
 TOP_PLACE_DENSITY ?= 0.60
+TOP_REGIONS ?= reset
 
 # Sources from the design description, once it exists; until then every RTL file
 TOP_DESIGN := designs/cattail_mic.json
@@ -20,13 +21,13 @@ TOP_LIBS = $(KIT_LIBS_SS) $(QUAD_VIEWS)/mic_quad.lib
 
 TOP_COMMON_TCL := $(sort $(wildcard flow/common/*.tcl))
 TOP_FLOORPLAN_TCL := flow/cattail_mic/floorplan.tcl flow/cattail_mic/pins.tcl flow/cattail_mic/pdn.tcl
-TOP_PLACE_TCL := flow/cattail_mic/place.tcl flow/cattail_mic/htree.tcl
+TOP_PLACE_TCL := flow/cattail_mic/place.tcl flow/cattail_mic/htree.tcl flow/cattail_mic/regions.tcl
 TOP_CLOCK_TCL := flow/cattail_mic/clock.tcl flow/cattail_mic/tap_report.tcl
 TOP_GROUTE_TCL := flow/cattail_mic/groute.tcl flow/cattail_mic/path_groups.tcl flow/cattail_mic/tap_report.tcl
 
 TOP_ENV = FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_OUT=$(TOP_OUT) FLOW_HOOKS=$(FLOW_HOOKS) \
   FLOW_LEFS="$(TOP_LEFS)" FLOW_LIBS="$(TOP_LIBS)" FLOW_SDC=$(TOP_FUNC_SDC) \
-  FLOW_NETLIST=$(TOP_OUT)/synth/cattail_mic.v TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY)
+  FLOW_NETLIST=$(TOP_OUT)/synth/cattail_mic.v TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) TOP_REGIONS="$(TOP_REGIONS)"
 
 # Every stage of the top runs on four threads
 $(TOP_OUT)/%: SYNTH_THREADS := $(TOP_THREADS)
@@ -61,7 +62,7 @@ $(TOP_OUT)/floorplan.def: $(TOP_OUT)/floorplan.hash
 
 # H-tree and placement
 $(TOP_OUT)/place.hash: $(TOP_OUT)/floorplan.hash FORCE
-	$(call content_hash,$(TOOLS_ID) $(TOP_PLACE_DENSITY),$(TOP_OUT)/floorplan.hash $(TOP_PLACE_TCL))
+	$(call content_hash,$(TOOLS_ID) $(TOP_PLACE_DENSITY) $(TOP_REGIONS),$(TOP_OUT)/floorplan.hash $(TOP_PLACE_TCL))
 
 $(TOP_OUT)/place.def: $(TOP_OUT)/place.hash $(TOP_OUT)/floorplan.def
 	$(TOP_ENV) $(PNR_RUN) $(TOP_OUT)/place.log flow/cattail_mic/place.tcl > /dev/null \
