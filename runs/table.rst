@@ -47,5 +47,46 @@ on the SRAM's typical-only model are estimates.
      - not run
      - 10390
      - `cattail_mic_first_trial.rst`_
+   * - top-regions-all
+     - cattail_mic
+     - global route, one setup repair
+     - -152.8
+     - -3127.6
+     - not read
+     - 53727
+     - not run
+     - not read
+     - `cattail_mic_regions.rst`_
+   * - top-regions-centre
+     - cattail_mic
+     - global route, one setup repair
+     - +4.9
+     - 0
+     - -88.6
+     - 1509
+     - not run
+     - 10235
+     - `cattail_mic_regions.rst`_
+   * - top-regions-none
+     - cattail_mic
+     - global route, one setup repair
+     - +42.1
+     - 0
+     - -76.5
+     - 0
+     - not run
+     - 9976
+     - `cattail_mic_regions.rst`_
+   * - top-regions-reset
+     - cattail_mic
+     - global route, one setup repair
+     - +19.3
+     - 0
+     - -83.3
+     - 0
+     - not run
+     - 10486
+     - `cattail_mic_regions.rst`_
 
 .. _cattail_mic_first_trial.rst: cattail_mic_first_trial.rst
+.. _cattail_mic_regions.rst: cattail_mic_regions.rst
