@@ -87,6 +87,28 @@ on the SRAM's typical-only model are estimates.
      - not run
      - 10486
      - `cattail_mic_regions.rst`_
+   * - quad-place-1
+     - mic_quad
+     - placement
+     - -4.6
+     - -5.8
+     - -7.4 (ideal clock)
+     - not reached
+     - not run
+     - 3967
+     - `quad_first_placement.rst`_
+   * - quad-clock-1
+     - mic_quad
+     - clock tree, setup and hold repair
+     - +0.2
+     - 0
+     - -42.8
+     - not reached
+     - not run
+     - 4152
+     - `quad_first_clock.rst`_
 
 .. _cattail_mic_first_trial.rst: cattail_mic_first_trial.rst
 .. _cattail_mic_regions.rst: cattail_mic_regions.rst
+.. _quad_first_placement.rst: quad_first_placement.rst
+.. _quad_first_clock.rst: quad_first_clock.rst
