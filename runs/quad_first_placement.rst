@@ -5,8 +5,8 @@ First quadrant synthesis and placement
    :width: 700
 
 This is the first run of ``mic_quad`` at full size through placement, with ``STREAMS_PER_SLOT = 3``. The
-quadrant RTL was taken from the working tree before it was committed. The files had these SHA-256
-prefixes, so a later run can tell whether it built the same design:
+quadrant RTL was taken from the working tree shortly before it was committed, and the committed files
+are the same, byte for byte (SHA-256 prefixes below), so the make flow finds nothing to rebuild on them.
 
 .. list-table::
    :header-rows: 1
