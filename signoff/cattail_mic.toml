@@ -5,11 +5,12 @@ design = "designs/cattail_mic.json"
 # Views of the quadrant at each corner, from its build
 [vars]
 quad_views = "build/mic_quad/abstract"
+layout = "build/cattail_mic/final"
 
 [files]
 synth = "build/cattail_mic/synth/cattail_mic.v"
-def = "build/cattail_mic/final.def"
-gds = "build/cattail_mic/final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"
@@ -65,3 +66,27 @@ name = ["axi_*", "ahb_*"]
 modes = ["shift"]
 input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.500]
+
+# Synchronized control between the clocks: Gray pointers of the five AXI4 FIFOs, the AHB request and
+# acknowledge toggles, and the DMA engine's run state that the fabric front end waits for
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dma.u_aw_fifo.wr_gray_q", "u_dma.u_aw_fifo.rd_gray_q", "u_dma.u_w_fifo.wr_gray_q", "u_dma.u_w_fifo.rd_gray_q",
+        "u_dma.u_ar_fifo.wr_gray_q", "u_dma.u_ar_fifo.rd_gray_q", "u_dma.u_b_fifo.wr_gray_q", "u_dma.u_b_fifo.rd_gray_q",
+        "u_dma.u_r_fifo.wr_gray_q", "u_dma.u_r_fifo.rd_gray_q", "u_ahb.u_fabric.request_toggle",
+        "u_ahb.u_config.acknowledge_toggle", "u_dma.u_engine.run_q"]
+reason = "Gray-coded FIFO pointers and handshake toggles, each through a two-flop synchronizer of mic_sync"
+
+# Held data: FIFO words read behind a synchronized write pointer, and the AHB request and response words
+# that stay steady from before their toggle is sent until it is acknowledged
+[[crossing]]
+scheme = "qualified"
+from = ["u_dma.u_aw_fifo.memory", "u_dma.u_w_fifo.memory", "u_dma.u_ar_fifo.memory", "u_dma.u_b_fifo.memory",
+        "u_dma.u_r_fifo.memory"]
+reason = "an entry is read only once the synchronized write pointer shows it written, and is not written again until the synchronized read pointer shows it read"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.u_fabric.request_write", "u_ahb.u_fabric.request_word", "u_ahb.u_fabric.request_wdata",
+        "u_ahb.u_config.response_rdata"]
+reason = "held from before the request or acknowledge toggle is sent until the other side has answered it"
