@@ -38,7 +38,7 @@ Exactly the 720 ``req_in_`` bits still miss hold after repair, by up to 42.8 ps:
      7.07   library hold time
    -42.82   slack (VIOLATED)
 
-Repair put in hold buffers there and then took them back (RSZ-9488, RSZ-9487), because each one costs
+Repair put in hold buffers there and then took them back, because each one costs
 setup that these paths do not have. The specification gives ``req_in_`` a maximum of 590 ps and a minimum
 of 0 ps of outside delay. Inside the quadrant that leaves 714 - 590 - 20 - 8 ps less the flop's setup and
 hold and the 5% derate on both clock branches, about 40 ps between the setup and hold limits, while the
