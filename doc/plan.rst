@@ -490,7 +490,7 @@ budgets share the spine: the spine gets their sum less 694 ps, which is
      - 535 (near side and spine)
      - 69
      - 590
-     - 0
+     - 30
    * - ``bank_rdata``, ``bank_tag``
      - out
      - E7-E8
@@ -557,7 +557,11 @@ The min delays carry hold across the boundary. An output of -30 ps means the
 quadrant keeps its outputs steady for 30 ps after its mean clock arrival,
 which covers the tap spread and the far side's OCV at FF. The LVT scan flop's
 clock-to-Q at FF is 39 ps, so this costs few hold buffers. An input of 0 ps
-then holds on the receiving side without further margin. In functional mode
+then holds on the receiving side without further margin. ``req_in_`` is the
+exception: both of its ends are quadrant pins, and its E4 registers sit
+about 40 ps after the quadrant's mean arrival on the first clock tree
+(run quad-clock-1), so its min delay takes the 30 ps that the far
+quadrant's ``req_out_`` guarantees. In functional mode
 ``scan_en`` is held low, and the scan ports keep the figures of the shift
 mode.
 

@@ -32,7 +32,7 @@ output_ns = [-0.030, 0.520]
 
 [[timing.port]]
 name = ["req_in_*"]
-input_ns = [0.0, 0.590]
+input_ns = [0.030, 0.590]
 
 [[timing.port]]
 name = ["bank_*"]
