@@ -224,7 +224,16 @@ Early sign-off
 The first run failed the tap rule on the channel rows, whose taps had been removed (3.1% of rows over
 30 um from a tap); the channels now lose their rows too. It also failed port budgets for the scan ports and
 for every port in scan shift, which the configuration now gives. What still fails is the derate on the four
-quadrants, because the early run was given the quadrant's one SS view for all three corners.
+quadrants, because the early run was given the quadrant's one SS view for all three corners. The same
+result stands on the later layout with the reset regions (5 min 49 s)::
+
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   FAIL  sdc          21 of 23 items passed
+           fail derate/func: u_quad0, u_quad1, u_quad2 and 1 more: derated 5%, with a typical view only
+
+The crossing search on that layout first listed 2,525 crossings with no entry. With the synchronized
+pointers and toggles and the qualified FIFO words and AHB words listed, it passes (6 of 6 items).
 
 Not yet done or checked
 -----------------------
