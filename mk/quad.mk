@@ -16,6 +16,10 @@ QUAD_ENV = FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_OUT=$(QUAD_OUT) FLOW_HOOKS=$(FLOW_
   FLOW_LEFS="$(KIT_LEFS)" FLOW_LIBS="$(KIT_LIBS_SS)" FLOW_SDC=$(QUAD_FUNC_SDC) \
   FLOW_NETLIST=$(QUAD_OUT)/synth/mic_quad.v
 
+# Abstract views of the quadrant for the top
+QUAD_VIEW_FILES := $(QUAD_OUT)/abstract/mic_quad.lef $(QUAD_OUT)/abstract/mic_quad.lib \
+  $(QUAD_OUT)/abstract/mic_quad_tt.lib $(QUAD_OUT)/abstract/mic_quad_ff.lib
+
 .PHONY: quad-synth quad-floorplan quad-place quad-clock quad-abstract quad-check quad-early quad-image quad-clean
 all: quad-check quad-abstract
 
@@ -23,7 +27,7 @@ quad-synth: $(QUAD_OUT)/synth/mic_quad.v
 quad-floorplan: $(QUAD_OUT)/floorplan.def
 quad-place: $(QUAD_OUT)/place.def
 quad-clock: $(QUAD_OUT)/clock.def
-quad-abstract: $(QUAD_OUT)/abstract/mic_quad.lef $(QUAD_OUT)/abstract/mic_quad.lib
+quad-abstract: $(QUAD_VIEW_FILES)
 quad-image: $(QUAD_OUT)/place.png
 
 # Synthesis
@@ -65,9 +69,15 @@ $(QUAD_OUT)/clock.def: $(QUAD_OUT)/clock.hash $(QUAD_OUT)/place.def
 	head -3 $(QUAD_OUT)/clock.timing.rpt
 
 # Views of the placed quadrant for the top level
-$(QUAD_OUT)/abstract/mic_quad.lef $(QUAD_OUT)/abstract/mic_quad.lib &: $(QUAD_OUT)/place.def flow/mic_quad/abstract.tcl
-	$(QUAD_ENV) $(PNR_RUN) $(QUAD_OUT)/abstract.log flow/mic_quad/abstract.tcl > /dev/null \
-	  || { tail -20 $(QUAD_OUT)/abstract.log; exit 1; }
+# Views of the quadrant after its clock tree, one session a corner, since with several corners loaded the
+# fast view would take the slow clock-to-output
+$(QUAD_VIEW_FILES) &: $(QUAD_OUT)/clock.def flow/mic_quad/abstract.tcl
+	$(QUAD_ENV) FLOW_CORNER=ss $(PNR_RUN) $(QUAD_OUT)/abstract_ss.log flow/mic_quad/abstract.tcl > /dev/null \
+	  || { tail -20 $(QUAD_OUT)/abstract_ss.log; exit 1; }
+	$(QUAD_ENV) FLOW_LIBS="$(KIT_LIBS_TT)" FLOW_CORNER=tt $(PNR_RUN) $(QUAD_OUT)/abstract_tt.log flow/mic_quad/abstract.tcl > /dev/null \
+	  || { tail -20 $(QUAD_OUT)/abstract_tt.log; exit 1; }
+	$(QUAD_ENV) FLOW_LIBS="$(KIT_LIBS_FF)" FLOW_CORNER=ff $(PNR_RUN) $(QUAD_OUT)/abstract_ff.log flow/mic_quad/abstract.tcl > /dev/null \
+	  || { tail -20 $(QUAD_OUT)/abstract_ff.log; exit 1; }
 
 # Picture of the placed quadrant, by the open viewer
 $(QUAD_OUT)/place.png: $(QUAD_OUT)/place.def flow/common/image.tcl
