@@ -107,8 +107,39 @@ on the SRAM's typical-only model are estimates.
      - not run
      - 4152
      - `quad_first_clock.rst`_
+   * - quad-place-2
+     - mic_quad
+     - placement, 4 streams a slot
+     - -3.9
+     - -6.6
+     - -7.4 (ideal clock)
+     - not reached
+     - not run
+     - 4633
+     - `full_size_streams4.rst`_
+   * - quad-clock-2
+     - mic_quad
+     - clock tree, setup and hold repair
+     - +0.4
+     - 0
+     - -28.5
+     - not reached
+     - not run
+     - 4833
+     - `full_size_streams4.rst`_
+   * - top-groute-3
+     - cattail_mic
+     - global route, one setup repair, quadrant views from its clock stage
+     - -7.0
+     - -14.6
+     - -76.2
+     - 0
+     - not run
+     - 9745
+     - `full_size_streams4.rst`_
 
 .. _cattail_mic_first_trial.rst: cattail_mic_first_trial.rst
 .. _cattail_mic_regions.rst: cattail_mic_regions.rst
 .. _quad_first_placement.rst: quad_first_placement.rst
 .. _quad_first_clock.rst: quad_first_clock.rst
+.. _full_size_streams4.rst: full_size_streams4.rst
