@@ -29,7 +29,8 @@ First review
      - serious
      - The column is 16 um (about 1,000 tracks on M3, M5 and M7), and its
        vertical wires are counted like the spine crossing.
-     - first top-level global route, overflow in the column: not yet run
+     - first top-level global route: no overflow in the column, 14% of its
+       tracks used at the north cut (run ``top-groute-3``)
    * - 2
      - The spine's capacity was taken as every M2 track. Only 6 M2 tracks of
        a row are usable and the router keeps about 25%, so 2,060 crossing
@@ -38,9 +39,10 @@ First review
      - Spine of 70 um, quadrants at 2.5:1, block about 440 x 236 um (1.86:1).
        "About" is read as within 10%, and the floorplan check holds both
        ratios.
-     - first top-level global route, overflow in the spine: not yet run;
-       layout check (``scripts/check_layout.py``) on the placed quadrant's
-       aspect, and on the top's: not yet run
+     - first top-level global route: no overflow in the spine, 59% of the
+       crossing tracks used (run ``top-groute-3``); ``scripts/check_layout.py``
+       on the quadrant (2.49:1) and ``scripts/check_top_layout.py`` on the top
+       (1.82:1), both in CI
    * - 3
      - Every quadrant received all four valid bits of a request and could not
        tell its own. A store from slot 0 to bank 3 was also written into banks
@@ -75,8 +77,9 @@ First review
        winning load turns return select A into an AND-OR and B into an OR, and
        the shifter moves into E9's stage. Latency stays at 10 with one spare
        cycle.
-     - stage budgets in the specification; the flow's placed timing report
-       by pipeline edge at SS: not yet run
+     - stage budgets in the specification; placed timing by pipeline edge at
+       SS, E4-E5 at +36 ps placed (run ``quad-place-2``), and by path group
+       at the top (run ``top-groute-3``)
    * - 7
      - A fabric reset alone cleared an AXI4 FIFO's write pointer while its
        read pointer stayed, so stale entries were popped and written into
@@ -112,7 +115,8 @@ First review
        the Gray pointers would pass while a pointer could be sampled wrong.
      - moderate
      - ``max_delay_ns = 0.714`` is locked at the top level.
-     - sign-off check ``sdc`` on the top: not yet run
+     - early sign-off check ``sdc`` on the top, 23 of 23 items (``make
+       top-early``, in CI)
    * - 11
      - The cell ceilings (134,000 and 64,000) are twice the estimates, and no
        goal bounded clock latency or skew.
@@ -137,8 +141,8 @@ First review
      - moderate
      - ``STREAMS_PER_SLOT`` is set from the first placement's count, with each
        level under 110,000 synthesized cells.
-     - cell counts at synthesis and placement in the run records: not yet
-       run
+     - cell counts at synthesis and placement for each value of the
+       parameter (run record *Full size with four streams a slot*)
 
 The review also worked these through and found them sound: the bank map is a
 bijection for any ``M``; the ten-register load path gives one latency for
