@@ -2,7 +2,8 @@
 """Hold a flow stage's timing summary to zero slack, except where signoff/pending lists the miss.
 
 Each report gives setup_wns_ps and hold_wns_ps. A negative figure fails unless signoff/pending has the row
-LEVEL:flow:setup or LEVEL:flow:hold. A listed row under which nothing fails is named, for removal.
+flow/LEVEL/setup or flow/LEVEL/hold, keys without a colon since they are the project's own. A listed row
+under which nothing fails is named, for removal.
 """
 
 import argparse
@@ -47,7 +48,7 @@ def main():
                 raise ValueError(f"not LEVEL=REPORT: {entry}")
             figures = read_summary(report)
             for check, key in (("setup", "setup_wns_ps"), ("hold", "hold_wns_ps")):
-                row = f"{level}:flow:{check}"
+                row = f"flow/{level}/{check}"
                 value = figures[key]
                 listed = row in pending
                 state = "listed" if listed and value < 0 else ("FAIL" if value < 0 else "ok")
