@@ -15,3 +15,4 @@ PNR_RUN = laypnr -threads $(PNR_THREADS) -no_splash -exit -log
 # Hooks that the layout scripts source at named points, for the layout tool's own commands
 FLOW_HOOKS := $(CURDIR)/tools/hooks
 include tools/eqcheck.mk
+include tools/sim.mk
