@@ -1,0 +1,209 @@
+# The project's own checks of the targets that sign-off does not measure, each with a target that must see it fail
+
+OWN_OUT ?= $(BUILD)/own
+OWN_THREADS := 4
+OWN_TOP := cattail_mic
+OWN_QUADS := u_quad0 u_quad1 u_quad2 u_quad3
+
+# Whole sign-off runs of both levels: netlists, parasitics and the ir figures
+OWN_LEVELS ?= $(BUILD)/signoff
+OWN_QUAD_RUN ?= $(OWN_LEVELS)/mic_quad
+OWN_TOP_RUN ?= $(OWN_LEVELS)/cattail_mic
+OWN_QUAD_NETLIST ?= $(OWN_QUAD_RUN)/layout/final.v
+OWN_TOP_NETLIST ?= $(OWN_TOP_RUN)/layout/final.v
+OWN_MODES := func shift
+OWN_SLOW_CORNER ?= SS
+OWN_FAST_CORNER ?= FF
+OWN_CORNERS = $(OWN_SLOW_CORNER) $(OWN_FAST_CORNER)
+own_spef = $(1)/parasitics/$(2).spef
+
+# Final layouts of both levels
+OWN_QUAD_DEF ?= $(BUILD)/mic_quad/final.def
+OWN_QUAD_COUNTS ?= $(BUILD)/mic_quad/route.counts.rpt
+OWN_TOP_DEF ?= $(BUILD)/cattail_mic/final.def
+OWN_TOP_DB ?= $(BUILD)/cattail_mic/final.odb
+OWN_QUAD_LEF ?= $(BUILD)/mic_quad/abstract/mic_quad.lef
+
+# Limits (Cattail-MIC specification, Clocks, Threshold voltages and Power)
+OWN_MAX_INSERTION_PS := 645
+OWN_MAX_SKEW_PS := 120
+OWN_MAX_SLVT_PCT := 28
+OWN_MAX_HOLD_PCT := 7
+# Repair names each hold buffer it inserts hold<N>
+OWN_HOLD_PATTERN ?= ^hold[0-9]+$$
+OWN_MACROS := fakeram7_256x32 mic_quad
+
+# Development stand-ins: the quadrant's clock stage and the top's global route stage, with parasitics estimated
+# by the layout tool, in place of the final layouts and the sign-off runs
+OWN_DEV := $(OWN_OUT)/dev
+OWN_DEV_QUAD_DB ?= $(BUILD)/mic_quad/clock.odb
+OWN_DEV_TOP_DB ?= $(BUILD)/cattail_mic/groute.odb
+OWN_DEV_VARS = OWN_LEVELS=$(OWN_DEV) OWN_QUAD_DEF=$(BUILD)/mic_quad/clock.def \
+  OWN_QUAD_COUNTS=$(BUILD)/mic_quad/clock.counts.rpt OWN_TOP_DEF=$(BUILD)/cattail_mic/groute.def \
+  OWN_TOP_DB=$(OWN_DEV_TOP_DB)
+
+$(OWN_OUT)/%: PNR_THREADS := $(OWN_THREADS)
+
+OWN_CHECKS := own-timing own-clock own-slvt own-hold own-ir own-quad-layout own-top-layout own-taps
+OWN_BAD := own-timing-bad own-clock-bad own-slvt-bad own-hold-bad own-ir-bad
+
+.PHONY: own-checks own-checks-dev own-bad own-bad-dev own-dev $(OWN_CHECKS) $(OWN_BAD)
+
+# Every check runs, and the target fails if one of them failed
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "own-checks failed:$$failed"; exit 1; fi; \
+	echo "own-checks: every check passed"
+
+own-checks-dev: own-dev
+	$(MAKE) --no-print-directory own-checks $(OWN_DEV_VARS)
+
+own-bad-dev: own-dev
+	$(MAKE) --no-print-directory own-bad $(OWN_DEV_VARS)
+
+own-bad:
+	@failed=""; for check in $(OWN_BAD); do \
+	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "own-bad: not seen to fail:$$failed"; exit 1; fi; \
+	echo "own-bad: every check failed on its bad input"
+
+# A bad-input target passes only where its check exits 1 and names the failure it was given.
+# $(1): check command, $(2): log, $(3): pattern of the expected failure line
+define own_expect_failure
+	@mkdir -p $(dir $(2))
+	@code=0; $(1) > $(2) 2>&1 || code=$$?; cat $(2); \
+	if [ $$code -ne 1 ]; then echo "expected exit 1, got $$code"; exit 1; fi; \
+	grep -Eq '$(3)' $(2) || { echo "no line matching '$(3)'"; exit 1; }; \
+	echo "failed as it should"
+endef
+
+# Development netlists and parasitics
+OWN_DEV_ENV = FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_LIBS_FAST= FLOW_HOOKS=
+
+own-dev: $(foreach level,mic_quad cattail_mic,$(OWN_DEV)/$(level)/layout/final.v \
+  $(foreach corner,$(OWN_CORNERS),$(call own_spef,$(OWN_DEV)/$(level),$(corner))))
+
+$(OWN_DEV)/mic_quad/inputs.hash: FORCE
+	$(call content_hash,$(TOOLS_ID),$(OWN_DEV_QUAD_DB) flow/signoff/dev_views.tcl $(QUAD_FUNC_SDC))
+
+$(OWN_DEV)/cattail_mic/inputs.hash: FORCE
+	$(call content_hash,$(TOOLS_ID),$(OWN_DEV_TOP_DB) flow/signoff/dev_views.tcl $(TOP_FUNC_SDC) $(QUAD_VIEWS)/mic_quad.lib)
+
+# ASAP7 has one set of wire values, so the slow and fast files hold the same estimate
+$(OWN_DEV)/mic_quad/layout/final.v $(foreach corner,$(OWN_CORNERS),$(call own_spef,$(OWN_DEV)/mic_quad,$(corner))) &: \
+    $(OWN_DEV)/mic_quad/inputs.hash
+	$(OWN_DEV_ENV) FLOW_OUT=$(OWN_DEV)/mic_quad FLOW_LEFS="$(KIT_LEFS)" FLOW_LIBS="$(KIT_LIBS_SS)" \
+	  FLOW_SDC=$(QUAD_FUNC_SDC) OWN_DB=$(OWN_DEV_QUAD_DB) OWN_PARASITICS=placement \
+	  OWN_NETLIST=$(OWN_DEV)/mic_quad/layout/final.v OWN_SPEF=$(call own_spef,$(OWN_DEV)/mic_quad,$(OWN_SLOW_CORNER)) \
+	  $(PNR_RUN) $(OWN_DEV)/mic_quad/views.log flow/signoff/dev_views.tcl > /dev/null \
+	  || { tail -20 $(OWN_DEV)/mic_quad/views.log; exit 1; }
+	cp $(call own_spef,$(OWN_DEV)/mic_quad,$(OWN_SLOW_CORNER)) $(call own_spef,$(OWN_DEV)/mic_quad,$(OWN_FAST_CORNER))
+
+$(OWN_DEV)/cattail_mic/layout/final.v $(foreach corner,$(OWN_CORNERS),$(call own_spef,$(OWN_DEV)/cattail_mic,$(corner))) &: \
+    $(OWN_DEV)/cattail_mic/inputs.hash
+	$(OWN_DEV_ENV) FLOW_OUT=$(OWN_DEV)/cattail_mic FLOW_LEFS="$(TOP_LEFS)" FLOW_LIBS="$(TOP_LIBS)" \
+	  FLOW_SDC=$(TOP_FUNC_SDC) OWN_DB=$(OWN_DEV_TOP_DB) OWN_PARASITICS=global_routing \
+	  OWN_NETLIST=$(OWN_DEV)/cattail_mic/layout/final.v OWN_SPEF=$(call own_spef,$(OWN_DEV)/cattail_mic,$(OWN_SLOW_CORNER)) \
+	  $(PNR_RUN) $(OWN_DEV)/cattail_mic/views.log flow/signoff/dev_views.tcl > /dev/null \
+	  || { tail -20 $(OWN_DEV)/cattail_mic/views.log; exit 1; }
+	cp $(call own_spef,$(OWN_DEV)/cattail_mic,$(OWN_SLOW_CORNER)) $(call own_spef,$(OWN_DEV)/cattail_mic,$(OWN_FAST_CORNER))
+
+# Flat timing, one session for each mode and corner
+OWN_FLAT := $(OWN_OUT)/flat/$(notdir $(OWN_LEVELS))
+OWN_FLAT_REPORTS = $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(OWN_FLAT)/$(mode)_$(corner).rpt))
+
+$(OWN_FLAT)/inputs.hash: FORCE
+	$(call content_hash,$(TOOLS_ID) $(OWN_QUADS), \
+	  $(OWN_QUAD_NETLIST) $(OWN_TOP_NETLIST) flow/signoff/flat_timing.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) \
+	  $(foreach corner,$(OWN_CORNERS),$(call own_spef,$(OWN_QUAD_RUN),$(corner)) $(call own_spef,$(OWN_TOP_RUN),$(corner))))
+
+own_flat_env = OWN_LIBS="$(KIT_LIBS_$(2))" OWN_TOP=$(OWN_TOP) OWN_QUADS="$(OWN_QUADS)" \
+  OWN_QUAD_NETLIST=$(OWN_QUAD_NETLIST) OWN_TOP_NETLIST=$(OWN_TOP_NETLIST) \
+  OWN_QUAD_SPEF=$(call own_spef,$(OWN_QUAD_RUN),$(2)) OWN_TOP_SPEF=$(call own_spef,$(OWN_TOP_RUN),$(2)) \
+  OWN_SDC="$(3)" OWN_MODE=$(1) OWN_CORNER=$(2)
+
+$(OWN_FLAT)/%.rpt: $(OWN_FLAT)/inputs.hash
+	$(call own_flat_env,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),constraints/$(OWN_TOP).$(word 1,$(subst _, ,$*)).sdc) \
+	  OWN_REPORT=$@.tmp $(PNR_RUN) $(@:.rpt=.log) flow/signoff/flat_timing.tcl > /dev/null \
+	  || { tail -20 $(@:.rpt=.log); exit 1; }
+	mv $@.tmp $@
+
+own-timing: $(OWN_FLAT_REPORTS)
+	python3 scripts/own_timing.py $^
+
+own-clock: $(OWN_FLAT_REPORTS)
+	python3 scripts/own_clock.py --max-insertion $(OWN_MAX_INSERTION_PS) --max-skew $(OWN_MAX_SKEW_PS) $^
+
+# Slack judged against a floor of 5 ns, over every period of both modes
+own-timing-bad: $(OWN_FLAT_REPORTS)
+	$(call own_expect_failure,python3 scripts/own_timing.py --min-slack 5000 $^,$(OWN_OUT)/bad/timing.log,^FAIL setup)
+
+# A copy of the functional SDC that limits clock slew to 20 ps, timed at the fast corner, and limits of 100 ps
+# insertion and 10 ps skew
+OWN_BAD_SDC := $(OWN_OUT)/bad/cattail_mic.func.sdc
+$(OWN_BAD_SDC): constraints/cattail_mic.func.sdc
+	mkdir -p $(@D)
+	{ cat $<; echo 'set_max_transition -clock_path 20 [all_clocks]'; } > $@
+
+$(OWN_OUT)/bad/clock_slew.rpt: $(OWN_FLAT)/inputs.hash $(OWN_BAD_SDC)
+	$(call own_flat_env,func,$(OWN_FAST_CORNER),$(OWN_BAD_SDC)) \
+	  OWN_REPORT=$@.tmp $(PNR_RUN) $(@:.rpt=.log) flow/signoff/flat_timing.tcl > /dev/null \
+	  || { tail -20 $(@:.rpt=.log); exit 1; }
+	mv $@.tmp $@
+
+own-clock-bad: $(OWN_OUT)/bad/clock_slew.rpt $(OWN_FLAT_REPORTS)
+	$(call own_expect_failure,python3 scripts/own_clock.py --max-insertion $(OWN_MAX_INSERTION_PS) --max-skew $(OWN_MAX_SKEW_PS) $<,$(OWN_OUT)/bad/clock_slew.log,^FAIL clock slew)
+	$(call own_expect_failure,python3 scripts/own_clock.py --max-insertion 100 --max-skew 10 $(OWN_FLAT_REPORTS),$(OWN_OUT)/bad/clock_limits.log,^FAIL (insertion|skew))
+
+# SLVT share of the cells of each level
+own-slvt:
+	python3 scripts/own_slvt.py --max-pct $(OWN_MAX_SLVT_PCT) --macros $(OWN_MACROS) \
+	  --def mic_quad=$(OWN_QUAD_DEF) cattail_mic=$(OWN_TOP_DEF)
+
+# The quadrant's DEF with every RVT and LVT cell made its SLVT twin
+own-slvt-bad:
+	mkdir -p $(OWN_OUT)/bad
+	sed -E 's/^( *- \S+ \S+_ASAP7_75t_)(R|L) /\1SL /' $(OWN_QUAD_DEF) > $(OWN_OUT)/bad/slvt.def
+	$(call own_expect_failure,python3 scripts/own_slvt.py --max-pct $(OWN_MAX_SLVT_PCT) --macros $(OWN_MACROS) --def mic_quad=$(OWN_OUT)/bad/slvt.def,$(OWN_OUT)/bad/slvt.log,^FAIL mic_quad)
+
+# Hold-buffer area against the cell area of each level
+own-hold:
+	python3 scripts/own_hold_area.py --max-pct $(OWN_MAX_HOLD_PCT) --pattern '$(OWN_HOLD_PATTERN)' --macros $(OWN_MACROS) \
+	  --lef $(KIT_LEFS) --def mic_quad=$(OWN_QUAD_DEF) cattail_mic=$(OWN_TOP_DEF)
+
+# The quadrant with a limit of 0.5% of its cell area
+own-hold-bad:
+	$(call own_expect_failure,python3 scripts/own_hold_area.py --max-pct 0.5 --pattern '$(OWN_HOLD_PATTERN)' --macros $(OWN_MACROS) --lef $(KIT_LEFS) --def mic_quad=$(OWN_QUAD_DEF),$(OWN_OUT)/bad/hold.log,^FAIL mic_quad)
+
+# Static IR drop over both levels, from each level's sign-off run
+own_ir = python3 scripts/own_ir.py --quad-run $(1) --top-run $(2) --top-def $(3) --quad-lef $(4) \
+  --quad-limits signoff/mic_quad.limits.toml --top-limits signoff/cattail_mic.limits.toml --quads $(OWN_QUADS)
+
+own-ir:
+	$(call own_ir,$(OWN_QUAD_RUN),$(OWN_TOP_RUN),$(OWN_TOP_DEF),$(OWN_QUAD_LEF))
+
+# Handmade runs: one within the limits, which must pass, and one whose quadrant u_quad2 sees too much drop
+own-ir-bad:
+	$(call own_ir,tests/cases/own_ir/good/mic_quad,tests/cases/own_ir/good/cattail_mic,tests/cases/own_ir/top.def,tests/cases/own_ir/mic_quad.lef)
+	$(call own_expect_failure,$(call own_ir,tests/cases/own_ir/bad/mic_quad,tests/cases/own_ir/bad/cattail_mic,tests/cases/own_ir/top.def,tests/cases/own_ir/mic_quad.lef),$(OWN_OUT)/bad/ir.log,^FAIL u_quad2 VDD)
+
+# The layout scripts of both levels on the final layouts, as the flow's own checks call them
+own-quad-layout:
+	python3 scripts/check_layout.py --def $(OWN_QUAD_DEF) --lef $(KIT_LEFS) --counts $(OWN_QUAD_COUNTS) \
+	  --settings flow/mic_quad/setup.tcl --macro fakeram7_256x32 --pin-layers M3,M5 \
+	  --utilization 0.50,0.66 --aspect 2.07,2.53 --top-layer M6 --scan-chains 4
+
+own-top-layout:
+	python3 scripts/check_top_layout.py --def $(OWN_TOP_DEF) --quad-lef $(OWN_QUAD_LEF) --settings flow/cattail_mic/floorplan.tcl
+
+# Tap spread of the H-tree on the top's final database, with the slow corner's parasitics of its run
+own-taps: PNR_THREADS := $(OWN_THREADS)
+own-taps:
+	mkdir -p $(OWN_OUT)/taps
+	FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_LIBS_FAST= FLOW_HOOKS= FLOW_OUT=$(OWN_OUT)/taps FLOW_LEFS="$(TOP_LEFS)" \
+	  FLOW_LIBS="$(TOP_LIBS)" FLOW_SDC=$(TOP_FUNC_SDC) OWN_DB=$(OWN_TOP_DB) \
+	  OWN_SPEF=$(call own_spef,$(OWN_TOP_RUN),$(OWN_SLOW_CORNER)) \
+	  $(PNR_RUN) $(OWN_OUT)/taps/taps.log flow/signoff/taps.tcl > /dev/null \
+	  || { tail -20 $(OWN_OUT)/taps/taps.log; exit 1; }
+	cat $(OWN_OUT)/taps/taps.rpt
