@@ -1,0 +1,265 @@
+Cattail-MIC own sign-off checks
+===============================
+
+Cattail-MIC is signed off one level at a time: the quadrant ``mic_quad`` in its own run, then the top
+``cattail_mic`` with the four copies ``u_quad0`` to ``u_quad3`` as macros timed by their Liberty views. Some
+of the specification's targets span both levels or are not measured by sign-off at all, so the project
+checks them with short scripts of its own. Each runs from ``mk/own.mk``, reads what the final layouts and
+the two whole sign-off runs leave behind, and fails on anything it cannot read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measures
+     - Limit
+     - Source
+   * - ``own-timing``
+     - setup and hold WNS and TNS of the flat block, quadrant netlists inside, in both modes at SS and FF
+     - no negative slack
+     - *Cattail-MIC specification*, Timing budgets
+   * - ``own-clock``
+     - insertion and skew over the registers of all levels, for each clock, mode and corner; clock slew
+       where the SDC limits it
+     - 645 ps and 120 ps
+     - *Cattail-MIC specification*, Clocks
+   * - ``own-slvt``
+     - share of SLVT cells (master ending in ``_SL``) among the standard cells of each level
+     - at most 28%
+     - *Cattail-MIC specification*, Threshold voltages
+   * - ``own-hold``
+     - area of the hold buffers against the standard-cell area of each level
+     - under 7%
+     - *Cattail-MIC specification*, Threshold voltages
+   * - ``own-ir``
+     - static drop seen by each quadrant copy: the top's drop at its supply pins plus the quadrant's own
+     - top's share 2.0%, sum 3.0%
+     - *Cattail-MIC specification*, Power, and the locked limits files
+   * - ``own-quad-layout``, ``own-top-layout``, ``own-taps``
+     - the layout scripts of both levels (utilization, aspect, SRAM row, pins, chains, channel, spine) and the
+       H-tree's tap spread, on the final layouts
+     - as in ``quad-check``, ``ci-checks`` and ``top-htree-report``
+     - *Cattail-MIC specification*, Floorplan and Clocks
+
+``make own-checks`` runs every one of them, goes on past a failure, and fails at the end if any failed. It
+starts no sign-off run. ``make own-bad`` runs each check on its bad input (see `Seen to fail`_).
+
+Inputs
+------
+
+Every path is a make variable whose default is where the final flow and the whole sign-off runs put their
+results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+   * - ``OWN_LEVELS``
+     - ``build/signoff``, holding ``mic_quad/`` and ``cattail_mic/``
+   * - ``OWN_QUAD_NETLIST``, ``OWN_TOP_NETLIST``
+     - ``$(OWN_LEVELS)/NAME/layout/final.v``
+   * - parasitics
+     - ``$(OWN_LEVELS)/NAME/parasitics/CORNER.spef``, corners ``OWN_SLOW_CORNER`` (SS) and ``OWN_FAST_CORNER`` (FF)
+   * - ``OWN_QUAD_DEF``, ``OWN_TOP_DEF``
+     - ``build/mic_quad/final.def``, ``build/cattail_mic/final.def``
+   * - ``OWN_QUAD_COUNTS``
+     - ``build/mic_quad/route.counts.rpt``
+   * - ``OWN_TOP_DB``
+     - ``build/cattail_mic/final.odb``
+   * - ``OWN_HOLD_PATTERN``
+     - ``^hold[0-9]+$``, the names that hold repair gives its buffers
+   * - ``OWN_QUAD_LEF``
+     - ``build/mic_quad/abstract/mic_quad.lef``
+
+Flat timing
+-----------
+
+``flow/signoff/flat_timing.tcl`` runs in the layout tool, one session for each mode and corner (four
+sessions of about ten seconds each at 202,000 cells). It reads the corner's cell libraries but not the
+quadrant's timing model, links the top with the quadrant netlist inside, reads the quadrant's SPEF once for
+each copy (``read_spef -path u_quadN``) and the top's SPEF, and then reads the mode's SDC with
+``clock_tree_built`` set, as sign-off does. Parasitics join across the quadrant's pins: the reset copy that
+drives ``u_quad1/rst_n`` sees 7.65 fF, which is the top's 1.85 fF of wire, the quadrant's 3.47 fF and the
+input pin inside.
+
+A loaded net without parasitics fails the check, since it would time optimistically. Tie cells, nets held
+constant by case analysis and ports that drive nothing are left out of that count.
+
+Insertion is the latest arrival at a register's clock pin after the clock edge at the block's port, so it
+includes the SDC's driving cell on the clock port (about 12 ps at SS). Skew is the spread of those late
+arrivals over every register of the clock, the quadrants' included; the OCV between launch and capture is
+left to the slack figures. SRAMs are not counted as registers. Every corner is held to the same limits, and
+the slow corner is the one that binds insertion.
+
+Clock slew is measured only where the SDC sets ``set_max_transition`` on a clock or with ``-clock_path``.
+The session notes each such limit as the SDC is read, then walks each limited clock from its port through
+buffers, clock gates and the quadrants' clock pins, and compares the worst slew of every pin with the limit.
+Neither mode's SDC sets one today, so ``own-clock`` says so for each session and does not measure slew.
+
+Area, threshold and IR checks
+-----------------------------
+
+``scripts/own_slvt.py`` and ``scripts/own_hold_area.py`` read the components of each level's DEF. Standard
+cells are the kit's cells without taps, fill and decap. The SRAMs and the quadrant macro are left out of
+both the count and the cell area, and any other master stops the check. Cell areas come from the kit's LEF.
+
+``scripts/own_ir.py`` reads the ``ir_drop_pct`` and ``ir_drop_mv`` figures from each level's
+``report.json`` (the ``ir`` check's figures, else the run's), works out the supply from the top's pair, and
+finds the top's worst drop at each copy's supply pins in ``ir/NET.voltage.csv``: the rows that name the
+instance, else nodes on the quadrant's supply-pin layer (M6) inside its placed outline. It adds the
+quadrant's own worst drop and holds the sum to the sum of the two locked limits (1.0% and 2.0%). The top's
+share at the pins is held to 2.0%. The quadrant's own figure alone is sign-off's to judge and is only shown.
+A missing report, an ``ir`` check that was not run, an unread header or row, or a voltage outside 0 to the
+supply stops the check with exit 2. ``VSS`` counts as ground, every other net as supply.
+
+Seen to fail
+------------
+
+Every check exits 1 when a figure misses and 2 when it cannot run. A bad-input target passes only when its
+check exits 1 and prints the expected ``FAIL`` line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bad input
+     - Failure seen
+   * - ``own-timing-bad``
+     - tighter limit: least slack 5 ns (``--min-slack 5000``)
+     - ``FAIL setup`` and ``FAIL hold`` in all four sessions
+   * - ``own-clock-bad``
+     - crafted SDC: the functional SDC plus ``set_max_transition -clock_path 20 [all_clocks]``, timed at FF;
+       then limits of 100 ps insertion and 10 ps skew
+     - ``FAIL clock slew`` on both clocks (25,459 of 38,534 tree pins of ``array_clk`` over 20 ps, worst
+       102.5 ps at ``htree_mid_e/A``); ``FAIL insertion`` and ``FAIL skew`` in every session
+   * - ``own-slvt-bad``
+     - crafted DEF: the quadrant's with every RVT and LVT cell made SLVT
+     - ``FAIL mic_quad``, 100.0%
+   * - ``own-hold-bad``
+     - tighter limit: 0.5% of the quadrant's cell area
+     - ``FAIL mic_quad``, 5.93%
+   * - ``own-ir-bad``
+     - handmade runs in ``tests/cases/own_ir/bad``: the top drops 2.4% at ``u_quad2``'s VDD pins, the
+       quadrant 0.62% of its own
+     - ``FAIL u_quad2 VDD`` for the top's share and for the sum (3.02%); the runs in
+       ``tests/cases/own_ir/good`` pass
+
+``own-ir`` also fails today on the real locations, since no whole run has written a report yet. Missing
+netlists, SPEFs, DEFs and databases stop the other targets in the same way.
+
+Development figures
+-------------------
+
+The whole runs do not exist yet, so ``make own-checks-dev`` stands the stage databases in for them:
+``build/mic_quad/clock.odb`` (SHA-256 ``49c36f1b6147``, the clock stage rebuilt at 15:08) and
+``build/cattail_mic/groute.odb`` (``aa83ee63f1b4``, run ``top-groute-3``). ``make own-dev`` writes their
+netlists and estimated parasitics to ``build/own/dev`` with ``flow/signoff/dev_views.tcl``: the quadrant from
+placement, the top from its global routes. Clocks are propagated and ``scan_en``'s case analysis is lifted
+in that session, because the estimator skips ideal clock nets and constant nets. ASAP7 has one set of wire
+values, so the SS and FF files hold the same estimate. These are development figures from a stage before
+routing, not sign-off figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS / TNS (ps)
+     - Hold WNS / TNS (ps)
+   * - func
+     - SS
+     - -17.6 / -28.2
+     - -55.0 / -7,370.9
+   * - func
+     - FF
+     - 180.3 / 0
+     - -46.5 / -9,933.6
+   * - shift
+     - SS
+     - 80.7 / 0
+     - -55.0 / -7,370.9
+   * - shift
+     - FF
+     - 418.9 / 0
+     - -46.5 / -9,933.6
+
+The setup misses end at a DMA lane's read word (``u_dma.u_engine.g_lane[1].u_lane.rdata_q[22]``) and at
+return select A (``u_return_west.ret_rdata[487]``). The worst hold misses end at the edge stations'
+``quad_wdata`` registers (``g_edge[3]``), whose clocks hang off the pair taps. Hold at the top has not been
+repaired yet. The shift mode shows the same hold endpoints as the functional one, because the scan flops'
+D hold checks stay timed with ``scan_en`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers (in quadrants)
+     - Insertion (ps)
+     - Skew (ps)
+   * - ``array_clk``
+     - SS
+     - 34,818 (25,904)
+     - 474.3
+     - 101.9
+   * - ``array_clk``
+     - FF
+     - 34,818 (25,904)
+     - 300.9
+     - 60.7
+   * - ``fabric_clk``
+     - SS
+     - 2,041 (0)
+     - 209.6
+     - 16.4
+   * - ``fabric_clk``
+     - FF
+     - 2,041 (0)
+     - 128.9
+     - 14.8
+
+Both modes give the same clock figures. The latest ``array_clk`` register is inside ``u_quad1``, the
+earliest is a return-select register of the spine (372.3 ps at SS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Quadrant (``clock.def``)
+     - Top (``groute.def``)
+   * - SLVT share
+     - 5.6% (1,913 of 34,156 cells)
+     - 12.2% (8,013 of 65,774)
+   * - Hold buffers
+     - 5.93% (3,453 buffers, 296.4 of 5,000.9 um2)
+     - 0.01% (12 buffers, 0.7 of 9,744.7 um2)
+   * - Tap spread
+     -
+     - 2.1 ps (222.5 to 224.6 ps)
+   * - Top layout script
+     -
+     - pass: aspect 1.820, channel 10.6 um, spine 70.2 um
+   * - Quadrant layout script
+     - fails to trace scan chain 1: after 1,327 flops the chain passes an inverter pair of repair
+       (``rebuffer805``, ``INVx2``), and the script follows buffers only
+     -
+
+The cell counts and SLVT share of the quadrant agree with ``clock.counts.rpt``. On the quadrant's first
+routed database (``build/mic_quad/final.def`` of 15:12, a run in progress), ``own_hold_area.py`` reads
+7.86% (4,757 hold buffers, 403.2 of 5,133.4 um2), over the 7% limit, and the SLVT share is 6.3%.
+
+Open points
+-----------
+
+* The layout of ``report.json`` and of ``ir/NET.voltage.csv`` was taken from an early run's report and from
+  OpenROAD's voltage file (``Instance,Terminal,Layer,X location,Y location,Voltage``). The parser stops on
+  any other header, so the first whole run will show whether it reads sign-off's files. Only the handmade
+  runs have been through it.
+* Flat timing has run only on estimated parasitics. The SPEF names of sign-off's extraction have not been
+  tried with ``read_spef -path``, so the unannotated-net count is the guard there.
+* With each level's own limit held by sign-off, the IR sum cannot pass 3.0% unless one of those fails too.
+  The check gives the figure for each copy, which the integration notes need.
+* The clock slew walk has run only on the crafted SDC.
+* ``check_layout.py`` has not been run on a routed DEF with its wiring, and its chain trace stops at
+  inverters (see above).
