@@ -36,18 +36,18 @@ define eqcheck_plant_fault
 	! cmp -s $(1)/in/net.v $(2)/in/net.v
 endef
 
-# Netlist of a layout without its tap cells, and a copy of it whose scan outputs are plain wires
+# Netlist of a layout without its tap and fill cells, and a copy of it whose scan outputs are plain wires
 # $(1): layout database, $(2): netlist
 define eqcheck_netlist
 	mkdir -p $(dir $(2))
-	printf '%s\n' 'read_db $(1)' 'write_verilog -remove_cells TAPCELL_ASAP7_75t_R $(dir $(2))layout.v' \
+	printf '%s\n' 'read_db $(1)' 'write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL} $(dir $(2))layout.v' \
 	  | laypnr -no_splash -threads $(EQ_THREADS) > $(dir $(2))netlist.log 2>&1 \
 	  || { tail -20 $(dir $(2))netlist.log; exit 1; }
 	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \(\[[0-9]*:0\]\) scan_out;$$/ wire \1 scan_out;/' $(dir $(2))layout.v > $(2)
 	grep -q '^ *wire \[[0-9]*:0\] scan_out;$$' $(2) && ! grep -q '^ *scan_out[,)]' $(2)
 endef
 
-# Quadrant: the clock stage, scan held off and the scan outputs taken off both sides
+# Quadrant: the routed layout, scan held off and the scan outputs taken off both sides
 eqcheck-quad: $(EQ_QUAD)/job.yaml $(EQ_QUAD)/in/ref.v $(EQ_QUAD)/in/net.v $(EQ_QUAD)/in/stages/ladder.txt
 	$(call eqcheck_run,$(EQ_QUAD),mic_quad,0)
 
@@ -61,8 +61,8 @@ $(EQ_QUAD)/in/ref.v: $$(QUAD_RTL) $$(QUAD_DESIGN) tools/eqcheck.mk
 	  --findings $(@D)/ref.findings -o $@ $(abspath $(QUAD_RTL)) > $(EQ_QUAD)/ref.log 2>&1 \
 	  || { tail -20 $(EQ_QUAD)/ref.log; exit 1; }
 
-$(EQ_QUAD)/in/net.v: $$(QUAD_OUT)/clock.def tools/eqcheck.mk
-	$(call eqcheck_netlist,$(QUAD_OUT)/clock.odb,$@)
+$(EQ_QUAD)/in/net.v: $$(QUAD_OUT)/final.def tools/eqcheck.mk
+	$(call eqcheck_netlist,$(QUAD_OUT)/final.odb,$@)
 
 # Hints from the stages of the quadrant's synthesis
 $(EQ_QUAD)/in/stages/ladder.txt: $$(QUAD_OUT)/synth/mic_quad.v
@@ -87,8 +87,8 @@ $(EQ_TOP)/in/ref.v: $$(TOP_RTL) $$(TOP_DESIGN) tools/eqcheck.mk
 	  --findings $(@D)/ref.findings -o $@ $(abspath $(TOP_RTL)) > $(EQ_TOP)/ref.log 2>&1 \
 	  || { tail -20 $(EQ_TOP)/ref.log; exit 1; }
 
-$(EQ_TOP)/in/net.v: $$(TOP_OUT)/groute.def tools/eqcheck.mk
-	$(call eqcheck_netlist,$(TOP_OUT)/groute.odb,$@)
+$(EQ_TOP)/in/net.v: $$(TOP_OUT)/final.def tools/eqcheck.mk
+	$(call eqcheck_netlist,$(TOP_OUT)/final.odb,$@)
 
 eqcheck-top-fault: $(EQ_TOP)/job.yaml $(EQ_TOP)/in/ref.v $(EQ_TOP)/in/net.v
 	$(call eqcheck_plant_fault,$(EQ_TOP),$(EQ_OUT)/top_fault)
