@@ -13,20 +13,24 @@ QUAD_COMMON_TCL := $(sort $(wildcard flow/common/*.tcl))
 QUAD_FLOORPLAN_TCL := flow/mic_quad/setup.tcl flow/mic_quad/floorplan.tcl flow/mic_quad/pins.tcl flow/mic_quad/pdn.tcl
 
 QUAD_ENV = FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_OUT=$(QUAD_OUT) FLOW_HOOKS=$(FLOW_HOOKS) \
-  FLOW_LEFS="$(KIT_LEFS)" FLOW_LIBS="$(KIT_LIBS_SS)" FLOW_SDC=$(QUAD_FUNC_SDC) \
+  FLOW_LEFS="$(KIT_LEFS)" FLOW_LIBS="$(KIT_LIBS_SS)" FLOW_LIBS_FAST="$(KIT_LIBS_FF)" FLOW_SDC=$(QUAD_FUNC_SDC) \
   FLOW_NETLIST=$(QUAD_OUT)/synth/mic_quad.v
 
 # Abstract views of the quadrant for the top
 QUAD_VIEW_FILES := $(QUAD_OUT)/abstract/mic_quad.lef $(QUAD_OUT)/abstract/mic_quad.lib \
   $(QUAD_OUT)/abstract/mic_quad_tt.lib $(QUAD_OUT)/abstract/mic_quad_ff.lib
 
-.PHONY: quad-synth quad-floorplan quad-place quad-clock quad-abstract quad-check quad-early quad-image quad-clean
+.PHONY: quad-synth quad-floorplan quad-place quad-clock quad-groute quad-route quad-final quad-gds quad-abstract quad-check quad-early quad-image quad-clean
 all: quad-check quad-abstract
 
 quad-synth: $(QUAD_OUT)/synth/mic_quad.v
 quad-floorplan: $(QUAD_OUT)/floorplan.def
 quad-place: $(QUAD_OUT)/place.def
 quad-clock: $(QUAD_OUT)/clock.def
+quad-groute: $(QUAD_OUT)/groute.def
+quad-route: $(QUAD_OUT)/route.def
+quad-final: $(QUAD_OUT)/final.def
+quad-gds: $(QUAD_OUT)/final.gds
 quad-abstract: $(QUAD_VIEW_FILES)
 quad-image: $(QUAD_OUT)/place.png
 
@@ -68,15 +72,50 @@ $(QUAD_OUT)/clock.def: $(QUAD_OUT)/clock.hash $(QUAD_OUT)/place.def
 	cat $(QUAD_OUT)/clock.counts.rpt $(QUAD_OUT)/clock.tree.rpt
 	head -3 $(QUAD_OUT)/clock.timing.rpt
 
-# Views of the placed quadrant for the top level
+# Global route and repair at both corners
+$(QUAD_OUT)/groute.hash: $(QUAD_OUT)/clock.hash FORCE
+	$(call content_hash,$(TOOLS_ID),$(QUAD_OUT)/clock.hash flow/mic_quad/groute.tcl)
+
+$(QUAD_OUT)/groute.def: $(QUAD_OUT)/groute.hash $(QUAD_OUT)/clock.def
+	$(QUAD_ENV) $(PNR_RUN) $(QUAD_OUT)/groute.log flow/mic_quad/groute.tcl > /dev/null \
+	  || { tail -20 $(QUAD_OUT)/groute.log; exit 1; }
+	cat $(QUAD_OUT)/groute.counts.rpt
+	head -3 $(QUAD_OUT)/groute.timing.rpt
+
+# Detailed route
+$(QUAD_OUT)/route.hash: $(QUAD_OUT)/groute.hash FORCE
+	$(call content_hash,$(TOOLS_ID),$(QUAD_OUT)/groute.hash flow/mic_quad/route.tcl)
+
+$(QUAD_OUT)/route.def: $(QUAD_OUT)/route.hash $(QUAD_OUT)/groute.def
+	$(QUAD_ENV) $(PNR_RUN) $(QUAD_OUT)/route.log flow/mic_quad/route.tcl > /dev/null \
+	  || { tail -20 $(QUAD_OUT)/route.log; exit 1; }
+	head -3 $(QUAD_OUT)/route.timing.rpt
+
+# Repair on the routed database and fill: the final database, DEF and netlist
+$(QUAD_OUT)/final.hash: $(QUAD_OUT)/route.hash FORCE
+	$(call content_hash,$(TOOLS_ID),$(QUAD_OUT)/route.hash flow/mic_quad/final.tcl)
+
+$(QUAD_OUT)/final.def: $(QUAD_OUT)/final.hash $(QUAD_OUT)/route.def
+	$(QUAD_ENV) $(PNR_RUN) $(QUAD_OUT)/final.log flow/mic_quad/final.tcl > /dev/null \
+	  || { tail -20 $(QUAD_OUT)/final.log; exit 1; }
+	cat $(QUAD_OUT)/final.counts.rpt
+	head -3 $(QUAD_OUT)/final.timing.rpt
+
+# GDS: the routed DEF streamed with the kit's cell layouts, by the open layout viewer
+$(QUAD_OUT)/final.gds: $(QUAD_OUT)/final.def scripts/stream_gds.py
+	$(PYTHON_EXE) scripts/stream_gds.py --def $< --lef $(KIT_LEFS) --gds $(KIT_GDS) \
+	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyt --out $@ > $(QUAD_OUT)/gds.log 2>&1 \
+	  || { tail -20 $(QUAD_OUT)/gds.log; exit 1; }
+	tail -3 $(QUAD_OUT)/gds.log
+
 # Views of the quadrant after its clock tree, one session a corner, since with several corners loaded the
 # fast view would take the slow clock-to-output
-$(QUAD_VIEW_FILES) &: $(QUAD_OUT)/clock.def flow/mic_quad/abstract.tcl
-	$(QUAD_ENV) FLOW_CORNER=ss $(PNR_RUN) $(QUAD_OUT)/abstract_ss.log flow/mic_quad/abstract.tcl > /dev/null \
+$(QUAD_VIEW_FILES) &: $(QUAD_OUT)/final.def flow/mic_quad/abstract.tcl
+	$(QUAD_ENV) FLOW_LIBS_FAST= FLOW_CORNER=ss $(PNR_RUN) $(QUAD_OUT)/abstract_ss.log flow/mic_quad/abstract.tcl > /dev/null \
 	  || { tail -20 $(QUAD_OUT)/abstract_ss.log; exit 1; }
-	$(QUAD_ENV) FLOW_LIBS="$(KIT_LIBS_TT)" FLOW_CORNER=tt $(PNR_RUN) $(QUAD_OUT)/abstract_tt.log flow/mic_quad/abstract.tcl > /dev/null \
+	$(QUAD_ENV) FLOW_LIBS_FAST= FLOW_LIBS="$(KIT_LIBS_TT)" FLOW_CORNER=tt $(PNR_RUN) $(QUAD_OUT)/abstract_tt.log flow/mic_quad/abstract.tcl > /dev/null \
 	  || { tail -20 $(QUAD_OUT)/abstract_tt.log; exit 1; }
-	$(QUAD_ENV) FLOW_LIBS="$(KIT_LIBS_FF)" FLOW_CORNER=ff $(PNR_RUN) $(QUAD_OUT)/abstract_ff.log flow/mic_quad/abstract.tcl > /dev/null \
+	$(QUAD_ENV) FLOW_LIBS_FAST= FLOW_LIBS="$(KIT_LIBS_FF)" FLOW_CORNER=ff $(PNR_RUN) $(QUAD_OUT)/abstract_ff.log flow/mic_quad/abstract.tcl > /dev/null \
 	  || { tail -20 $(QUAD_OUT)/abstract_ff.log; exit 1; }
 
 # Picture of the placed quadrant, by the open viewer
@@ -93,3 +132,7 @@ quad-check: $(QUAD_OUT)/place.def
 # Constraints and taps against the specification's limits, before routing
 quad-early: $(QUAD_OUT)/place.def
 	signoff run $(QUAD_CONFIG) --early $(QUAD_OUT)/place.def --out $(QUAD_OUT)/early
+
+# A script of one's own on the quadrant's databases, for inspection: make quad-tcl TCL=FILE
+quad-tcl:
+	$(QUAD_ENV) $(PNR_RUN) $(BUILD)/tmp/quad-tcl.log $(TCL) > /dev/null || { tail -20 $(BUILD)/tmp/quad-tcl.log; exit 1; }

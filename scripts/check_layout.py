@@ -109,7 +109,7 @@ def read_counts(path):
 
 
 def trace_chains(layout, chains):
-    """Follow each chain from scan_in[i] through SI and QN, and through buffers that repair put on its nets."""
+    """Follow each chain from scan_in[i] through SI and QN, and through buffers and inverters that repair put on its nets."""
     loads = {}
     driven = {}
     for net, pins in layout["nets"].items():
@@ -127,7 +127,7 @@ def trace_chains(layout, chains):
         while pending:
             for component, pin in loads[pending.pop()]:
                 master = masters.get(component, "")
-                if pin == "A" and re.match(r"(BUF|HB)", master):
+                if pin == "A" and re.match(r"(BUF|HB|INV)", master):
                     pending.append(driven[(component, "Y")])
                 else:
                     found.append((component, pin))
