@@ -32,7 +32,7 @@ quad-route: $(QUAD_OUT)/route.def
 quad-final: $(QUAD_OUT)/final.def
 quad-gds: $(QUAD_OUT)/final.gds
 quad-abstract: $(QUAD_VIEW_FILES)
-quad-image: $(QUAD_OUT)/place.png
+quad-image: $(QUAD_OUT)/final.png
 
 # Synthesis
 $(QUAD_OUT)/synth/inputs.hash: FORCE
@@ -118,8 +118,8 @@ $(QUAD_VIEW_FILES) &: $(QUAD_OUT)/final.def flow/mic_quad/abstract.tcl
 	$(QUAD_ENV) FLOW_LIBS_FAST= FLOW_LIBS="$(KIT_LIBS_FF)" FLOW_CORNER=ff $(PNR_RUN) $(QUAD_OUT)/abstract_ff.log flow/mic_quad/abstract.tcl > /dev/null \
 	  || { tail -20 $(QUAD_OUT)/abstract_ff.log; exit 1; }
 
-# Picture of the placed quadrant, by the open viewer
-$(QUAD_OUT)/place.png: $(QUAD_OUT)/place.def flow/common/image.tcl
+# Picture of the routed quadrant, by the open viewer
+$(QUAD_OUT)/final.png: $(QUAD_OUT)/final.def flow/common/image.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(KIT_LEFS)" FLOW_DEF=$< FLOW_IMAGE=$@ openroad -no_splash -exit flow/common/image.tcl > $(QUAD_OUT)/image.log 2>&1 \
 	  || { tail -20 $(QUAD_OUT)/image.log; exit 1; }
 

@@ -18,6 +18,9 @@ TOP_RTL ?= $(or $(shell python3 -c 'import json,sys; print(" ".join(json.load(op
 QUAD_VIEWS ?= $(BUILD)/mic_quad/abstract
 TOP_LEFS = $(KIT_LEFS) $(QUAD_VIEWS)/mic_quad.lef
 TOP_LIBS = $(KIT_LIBS_SS) $(QUAD_VIEWS)/mic_quad.lib
+TOP_LIBS_FAST = $(KIT_LIBS_FF) $(QUAD_VIEWS)/mic_quad_ff.lib
+QUAD_INSERTION ?= $(BUILD)/mic_quad/insertion.rpt
+QUAD_GDS ?= $(BUILD)/mic_quad/final.gds
 
 TOP_COMMON_TCL := $(sort $(wildcard flow/common/*.tcl))
 TOP_FLOORPLAN_TCL := flow/cattail_mic/floorplan.tcl flow/cattail_mic/pins.tcl flow/cattail_mic/pdn.tcl
@@ -26,20 +29,24 @@ TOP_CLOCK_TCL := flow/cattail_mic/clock.tcl flow/cattail_mic/tap_report.tcl
 TOP_GROUTE_TCL := flow/cattail_mic/groute.tcl flow/cattail_mic/path_groups.tcl flow/cattail_mic/tap_report.tcl
 
 TOP_ENV = FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_OUT=$(TOP_OUT) FLOW_HOOKS=$(FLOW_HOOKS) \
-  FLOW_LEFS="$(TOP_LEFS)" FLOW_LIBS="$(TOP_LIBS)" FLOW_SDC=$(TOP_FUNC_SDC) \
+  FLOW_LEFS="$(TOP_LEFS)" FLOW_LIBS="$(TOP_LIBS)" FLOW_LIBS_FAST="$(TOP_LIBS_FAST)" FLOW_SDC=$(TOP_FUNC_SDC) \
+  FLOW_QUAD_INSERTION=$(QUAD_INSERTION) \
   FLOW_NETLIST=$(TOP_OUT)/synth/cattail_mic.v TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) TOP_REGIONS="$(TOP_REGIONS)"
 
 # Every stage of the top runs on four threads
 $(TOP_OUT)/%: SYNTH_THREADS := $(TOP_THREADS)
 $(TOP_OUT)/%: PNR_THREADS := $(TOP_THREADS)
 
-.PHONY: top-synth top-floorplan top-place top-clock top-groute top-htree-report top-early top-image
+.PHONY: top-synth top-floorplan top-place top-clock top-groute top-route top-final top-gds top-htree-report top-early top-image
 top-synth: $(TOP_OUT)/synth/cattail_mic.v
 top-floorplan: $(TOP_OUT)/floorplan.def
 top-place: $(TOP_OUT)/place.def
 top-clock: $(TOP_OUT)/clock.def
 top-groute: $(TOP_OUT)/groute.def
-top-image: $(TOP_OUT)/groute.png
+top-route: $(TOP_OUT)/route.def
+top-final: $(TOP_OUT)/final.def
+top-gds: $(TOP_OUT)/final.gds
+top-image: $(TOP_OUT)/final.png
 
 # Synthesis
 $(TOP_OUT)/synth/inputs.hash: FORCE
@@ -72,11 +79,12 @@ $(TOP_OUT)/place.def: $(TOP_OUT)/place.hash $(TOP_OUT)/floorplan.def
 
 # Trees below the H-tree, timing repair
 $(TOP_OUT)/clock.hash: $(TOP_OUT)/place.hash FORCE
-	$(call content_hash,$(TOOLS_ID),$(TOP_OUT)/place.hash $(TOP_CLOCK_TCL))
+	$(call content_hash,$(TOOLS_ID),$(TOP_OUT)/place.hash $(TOP_CLOCK_TCL) $(QUAD_INSERTION) $(QUAD_VIEWS)/mic_quad_ff.lib)
 
 $(TOP_OUT)/clock.def: $(TOP_OUT)/clock.hash $(TOP_OUT)/place.def
 	$(TOP_ENV) $(PNR_RUN) $(TOP_OUT)/clock.log flow/cattail_mic/clock.tcl > /dev/null \
 	  || { tail -20 $(TOP_OUT)/clock.log; exit 1; }
+	cat $(TOP_OUT)/balance.rpt
 	head -3 $(TOP_OUT)/clock.timing.rpt
 
 # First global route: overflow in the spine and the column, tap arrivals, timing by path group
@@ -88,17 +96,47 @@ $(TOP_OUT)/groute.def: $(TOP_OUT)/groute.hash $(TOP_OUT)/clock.def
 	  || { tail -20 $(TOP_OUT)/groute.log; exit 1; }
 	cat $(TOP_OUT)/groute.regions.rpt $(TOP_OUT)/groute.groups.rpt $(TOP_OUT)/groute.repaired.groups.rpt $(TOP_OUT)/taps.rpt
 
+# Detailed route
+$(TOP_OUT)/route.hash: $(TOP_OUT)/groute.hash FORCE
+	$(call content_hash,$(TOOLS_ID),$(TOP_OUT)/groute.hash flow/cattail_mic/route.tcl)
+
+$(TOP_OUT)/route.def: $(TOP_OUT)/route.hash $(TOP_OUT)/groute.def
+	$(TOP_ENV) $(PNR_RUN) $(TOP_OUT)/route.log flow/cattail_mic/route.tcl > /dev/null \
+	  || { tail -20 $(TOP_OUT)/route.log; exit 1; }
+	head -3 $(TOP_OUT)/route.timing.rpt
+
+# Repair on the routed database and fill: the final database, DEF and netlist
+$(TOP_OUT)/final.hash: $(TOP_OUT)/route.hash FORCE
+	$(call content_hash,$(TOOLS_ID),$(TOP_OUT)/route.hash flow/cattail_mic/final.tcl flow/cattail_mic/tap_report.tcl)
+
+$(TOP_OUT)/final.def: $(TOP_OUT)/final.hash $(TOP_OUT)/route.def
+	$(TOP_ENV) $(PNR_RUN) $(TOP_OUT)/final.log flow/cattail_mic/final.tcl > /dev/null \
+	  || { tail -20 $(TOP_OUT)/final.log; exit 1; }
+	cat $(TOP_OUT)/final.counts.rpt $(TOP_OUT)/taps.rpt
+	head -3 $(TOP_OUT)/final.timing.rpt
+
+# GDS with the kit's cells and the routed quadrant's own GDS
+$(TOP_OUT)/final.gds: $(TOP_OUT)/final.def $(QUAD_GDS) scripts/stream_gds.py
+	$(PYTHON_EXE) scripts/stream_gds.py --def $< --lef $(TOP_LEFS) --gds $(KIT_GDS) $(QUAD_GDS) \
+	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyt --out $@ > $(TOP_OUT)/gds.log 2>&1 \
+	  || { tail -20 $(TOP_OUT)/gds.log; exit 1; }
+	tail -3 $(TOP_OUT)/gds.log
+
 # Tap arrivals at the quadrant clock pins on the routed estimate; fails when they spread over 15 ps
 top-htree-report: $(TOP_OUT)/groute.def
 	$(TOP_ENV) $(PNR_RUN) $(TOP_OUT)/taps.log flow/cattail_mic/taps.tcl > /dev/null \
 	  || { tail -20 $(TOP_OUT)/taps.log; exit 1; }
 	cat $(TOP_OUT)/taps.rpt
 
-# Picture of the routed estimate, by the open viewer
-$(TOP_OUT)/groute.png: $(TOP_OUT)/groute.def flow/common/image.tcl
+# Picture of the routed top, by the open viewer
+$(TOP_OUT)/final.png: $(TOP_OUT)/final.def flow/common/image.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(TOP_LEFS)" FLOW_DEF=$< FLOW_IMAGE=$@ openroad -no_splash -exit flow/common/image.tcl > $(TOP_OUT)/image.log 2>&1 \
 	  || { tail -20 $(TOP_OUT)/image.log; exit 1; }
 
 # Constraints and taps against the specification's limits, before routing
 top-early: $(TOP_OUT)/groute.def
 	signoff run $(TOP_CONFIG) --early $(TOP_OUT)/groute.def --out $(TOP_OUT)/early
+
+# A script of one's own on the top's databases, for inspection: make top-tcl TCL=FILE
+top-tcl:
+	$(TOP_ENV) $(PNR_RUN) $(BUILD)/tmp/top-tcl.log $(TCL) > /dev/null || { tail -20 $(BUILD)/tmp/top-tcl.log; exit 1; }

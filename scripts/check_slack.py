@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-"""Hold a flow stage's timing summary to zero slack, except where signoff/pending lists the miss.
+"""Hold a flow stage's timing summary to zero slack, and its router check to no marker, except where
+signoff/pending lists the miss.
 
 Each report gives setup_wns_ps and hold_wns_ps. A negative figure fails unless signoff/pending has the row
-flow/LEVEL/setup or flow/LEVEL/hold, keys without a colon since they are the project's own. A listed row
-under which nothing fails is named, for removal.
+flow/LEVEL/setup or flow/LEVEL/hold, keys without a colon since they are the project's own. A router check
+report (--drc LEVEL=FILE) has one 'violation type' line a marker, and any marker fails unless the row
+flow/LEVEL/drc is listed. A listed row under which nothing fails is named, for removal.
 """
 
 import argparse
@@ -36,6 +38,7 @@ def read_pending(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--drc", action="append", default=[], help="LEVEL=REPORT of the router's check")
     parser.add_argument("reports", nargs="+", help="LEVEL=REPORT, for example mic_quad=build/mic_quad/clock.timing.rpt")
     args = parser.parse_args()
 
@@ -57,6 +60,19 @@ def main():
                     failures.append(f"{row}: {value:.1f} ps, not in {args.pending}")
                 if value >= 0 and listed:
                     print(f"NOTE: {row} is listed in {args.pending}, but nothing fails under it: remove the row")
+        for entry in args.drc:
+            level, _, report = entry.partition("=")
+            if not report:
+                raise ValueError(f"not LEVEL=REPORT: {entry}")
+            markers = sum(1 for line in Path(report).read_text().splitlines() if line.startswith("violation type"))
+            row = f"flow/{level}/drc"
+            listed = row in pending
+            state = "listed" if listed and markers else ("FAIL" if markers else "ok")
+            print(f"{level:12s} drc    {markers:9d} markers  {state}")
+            if markers and not listed:
+                failures.append(f"{row}: {markers} router markers, not in {args.pending}")
+            if not markers and listed:
+                print(f"NOTE: {row} is listed in {args.pending}, but nothing fails under it: remove the row")
     except (OSError, ValueError) as error:
         print(f"FAIL: {error}")
         return 1
