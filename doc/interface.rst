@@ -400,8 +400,10 @@ release.
        mode. Earlier offers wait.
    * - AHB-Lite transfer
      - A transfer whose address phase is sampled at ``fabric_clk`` edge 16
-       or later after the later of the two releases is served. Earlier
-       transfers end with ERROR.
+       or later after the later of the two releases is served. Transfers at
+       edges 1 to 9 end with ERROR. At edges 10 to 15 a transfer is either
+       served or ends with ERROR, depending on when the link-ready flag
+       crosses, so a master must not rely on either answer there.
 
 The AXI4 figure comes from the link release. After an array reset the
 quadrants leave reset at ``array_clk`` edge 4 and the link synchronizer at
