@@ -29,7 +29,7 @@ quad-place: $(QUAD_OUT)/place.def
 quad-clock: $(QUAD_OUT)/clock.def
 quad-groute: $(QUAD_OUT)/groute.def
 quad-route: $(QUAD_OUT)/route.def
-quad-final: $(QUAD_OUT)/final.def
+quad-final: $(QUAD_OUT)/final.timing.rpt
 quad-gds: $(QUAD_OUT)/final.gds
 quad-abstract: $(QUAD_VIEW_FILES)
 quad-image: $(QUAD_OUT)/final.png
@@ -64,7 +64,7 @@ $(QUAD_OUT)/place.def: $(QUAD_OUT)/place.hash $(QUAD_OUT)/floorplan.def
 
 # Clock tree and timing repair
 $(QUAD_OUT)/clock.hash: $(QUAD_OUT)/place.hash FORCE
-	$(call content_hash,$(TOOLS_ID),$(QUAD_OUT)/place.hash flow/mic_quad/clock.tcl)
+	$(call content_hash,$(TOOLS_ID),$(QUAD_OUT)/place.hash flow/mic_quad/clock.tcl $(wildcard tools/hooks/*.tcl))
 
 $(QUAD_OUT)/clock.def: $(QUAD_OUT)/clock.hash $(QUAD_OUT)/place.def
 	$(QUAD_ENV) $(PNR_RUN) $(QUAD_OUT)/clock.log flow/mic_quad/clock.tcl > /dev/null \
@@ -91,14 +91,27 @@ $(QUAD_OUT)/route.def: $(QUAD_OUT)/route.hash $(QUAD_OUT)/groute.def
 	  || { tail -20 $(QUAD_OUT)/route.log; exit 1; }
 	head -3 $(QUAD_OUT)/route.timing.rpt
 
-# Repair on the routed database and fill: the final database, DEF and netlist
-$(QUAD_OUT)/final.hash: $(QUAD_OUT)/route.hash FORCE
-	$(call content_hash,$(TOOLS_ID),$(QUAD_OUT)/route.hash flow/mic_quad/final.tcl)
+# Repair on the routed database
+$(QUAD_OUT)/eco.hash: $(QUAD_OUT)/route.hash FORCE
+	$(call content_hash,$(TOOLS_ID),$(QUAD_OUT)/route.hash flow/mic_quad/eco.tcl)
 
-$(QUAD_OUT)/final.def: $(QUAD_OUT)/final.hash $(QUAD_OUT)/route.def
+$(QUAD_OUT)/eco.def: $(QUAD_OUT)/eco.hash $(QUAD_OUT)/route.def
+	$(QUAD_ENV) $(PNR_RUN) $(QUAD_OUT)/eco.log flow/mic_quad/eco.tcl > /dev/null \
+	  || { tail -20 $(QUAD_OUT)/eco.log; exit 1; }
+
+# Fill: the final database, DEF and netlist
+$(QUAD_OUT)/final.hash: $(QUAD_OUT)/eco.hash FORCE
+	$(call content_hash,$(TOOLS_ID),$(QUAD_OUT)/eco.hash flow/mic_quad/final.tcl)
+
+$(QUAD_OUT)/final.def: $(QUAD_OUT)/final.hash $(QUAD_OUT)/eco.def
 	$(QUAD_ENV) $(PNR_RUN) $(QUAD_OUT)/final.log flow/mic_quad/final.tcl > /dev/null \
 	  || { tail -20 $(QUAD_OUT)/final.log; exit 1; }
 	cat $(QUAD_OUT)/final.counts.rpt
+
+# Functional timing of the final layout and the mean clock insertion that the top balances to
+$(QUAD_OUT)/final.timing.rpt $(QUAD_OUT)/insertion.rpt &: $(QUAD_OUT)/final.def flow/mic_quad/report.tcl
+	$(QUAD_ENV) $(PNR_RUN) $(QUAD_OUT)/report.log flow/mic_quad/report.tcl > /dev/null \
+	  || { tail -20 $(QUAD_OUT)/report.log; exit 1; }
 	head -3 $(QUAD_OUT)/final.timing.rpt
 
 # GDS: the routed DEF streamed with the kit's cell layouts, by the open layout viewer

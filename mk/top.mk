@@ -44,7 +44,7 @@ top-place: $(TOP_OUT)/place.def
 top-clock: $(TOP_OUT)/clock.def
 top-groute: $(TOP_OUT)/groute.def
 top-route: $(TOP_OUT)/route.def
-top-final: $(TOP_OUT)/final.def
+top-final: $(TOP_OUT)/final.timing.rpt
 top-gds: $(TOP_OUT)/final.gds
 top-image: $(TOP_OUT)/final.png
 
@@ -105,14 +105,28 @@ $(TOP_OUT)/route.def: $(TOP_OUT)/route.hash $(TOP_OUT)/groute.def
 	  || { tail -20 $(TOP_OUT)/route.log; exit 1; }
 	head -3 $(TOP_OUT)/route.timing.rpt
 
-# Repair on the routed database and fill: the final database, DEF and netlist
-$(TOP_OUT)/final.hash: $(TOP_OUT)/route.hash FORCE
-	$(call content_hash,$(TOOLS_ID),$(TOP_OUT)/route.hash flow/cattail_mic/final.tcl flow/cattail_mic/tap_report.tcl)
+# Repair on the routed database
+$(TOP_OUT)/eco.hash: $(TOP_OUT)/route.hash FORCE
+	$(call content_hash,$(TOOLS_ID),$(TOP_OUT)/route.hash flow/cattail_mic/eco.tcl)
 
-$(TOP_OUT)/final.def: $(TOP_OUT)/final.hash $(TOP_OUT)/route.def
+$(TOP_OUT)/eco.def: $(TOP_OUT)/eco.hash $(TOP_OUT)/route.def
+	$(TOP_ENV) $(PNR_RUN) $(TOP_OUT)/eco.log flow/cattail_mic/eco.tcl > /dev/null \
+	  || { tail -20 $(TOP_OUT)/eco.log; exit 1; }
+
+# Fill: the final database, DEF and netlist
+$(TOP_OUT)/final.hash: $(TOP_OUT)/eco.hash FORCE
+	$(call content_hash,$(TOOLS_ID),$(TOP_OUT)/eco.hash flow/cattail_mic/final.tcl)
+
+$(TOP_OUT)/final.def: $(TOP_OUT)/final.hash $(TOP_OUT)/eco.def
 	$(TOP_ENV) $(PNR_RUN) $(TOP_OUT)/final.log flow/cattail_mic/final.tcl > /dev/null \
 	  || { tail -20 $(TOP_OUT)/final.log; exit 1; }
-	cat $(TOP_OUT)/final.counts.rpt $(TOP_OUT)/taps.rpt
+	cat $(TOP_OUT)/final.counts.rpt
+
+# Functional timing of the final layout and the tap arrivals; fails when they spread over 15 ps
+$(TOP_OUT)/final.timing.rpt $(TOP_OUT)/taps.rpt &: $(TOP_OUT)/final.def flow/cattail_mic/report.tcl flow/cattail_mic/tap_report.tcl
+	$(TOP_ENV) $(PNR_RUN) $(TOP_OUT)/report.log flow/cattail_mic/report.tcl > /dev/null \
+	  || { tail -20 $(TOP_OUT)/report.log; exit 1; }
+	cat $(TOP_OUT)/taps.rpt
 	head -3 $(TOP_OUT)/final.timing.rpt
 
 # GDS with the kit's cells and the routed quadrant's own GDS
