@@ -46,10 +46,11 @@ set req_out [get_ports req_out_*]
 set_output_delay {*}$outside -max 520 $req_out
 set_output_delay {*}$outside -min -30 $req_out
 
-# Requests from the crossbar
+# Requests from the crossbar. They come from the other quadrants' E3 registers in shift too, over the same
+# wires, so the minimum is the functional mode's.
 set req_in [get_ports req_in_*]
 set_input_delay {*}$outside -max 590 $req_in
-set_input_delay {*}$outside -min 0 $req_in
+set_input_delay {*}$outside -min 30 $req_in
 
 # Bank results
 set bank_out [get_ports bank_*]

@@ -19,7 +19,7 @@ own_spef = $(1)/parasitics/$(2).spef
 
 # Final layouts of both levels
 OWN_QUAD_DEF ?= $(BUILD)/mic_quad/final.def
-OWN_QUAD_COUNTS ?= $(BUILD)/mic_quad/route.counts.rpt
+OWN_QUAD_COUNTS ?= $(BUILD)/mic_quad/final.counts.rpt
 OWN_TOP_DEF ?= $(BUILD)/cattail_mic/final.def
 OWN_TOP_DB ?= $(BUILD)/cattail_mic/final.odb
 OWN_QUAD_LEF ?= $(BUILD)/mic_quad/abstract/mic_quad.lef

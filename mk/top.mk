@@ -131,7 +131,7 @@ $(TOP_OUT)/final.timing.rpt $(TOP_OUT)/taps.rpt &: $(TOP_OUT)/final.def flow/cat
 
 # GDS with the kit's cells and the routed quadrant's own GDS
 $(TOP_OUT)/final.gds: $(TOP_OUT)/final.def $(QUAD_GDS) scripts/stream_gds.py
-	$(PYTHON_EXE) scripts/stream_gds.py --def $< --lef $(TOP_LEFS) --gds $(KIT_GDS) $(QUAD_GDS) \
+	$(PYTHON_EXE) scripts/stream_gds.py --def $< --lef $(TOP_LEFS) --gds $(KIT_GDS) --block-gds $(QUAD_GDS) \
 	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyt --out $@ > $(TOP_OUT)/gds.log 2>&1 \
 	  || { tail -20 $(TOP_OUT)/gds.log; exit 1; }
 	tail -3 $(TOP_OUT)/gds.log

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Stream a routed DEF to GDS with the kit's cell layouts and any hardened blocks' GDS.
 
-Cells are read from the DEF as empty placeholders and filled from the GDS libraries, so every instance keeps
-its master's layout. A master that no GDS provides fails the run, unless it is named by --black-box (the
+Cells are read from the DEF as empty placeholders and filled from the kit's GDS libraries and the blocks'
+own GDS, so every instance keeps its master's layout. A master that no GDS provides fails the run, unless it is named by --black-box (the
 kit's SRAM abstracts, which ship no layout)."""
 
 import argparse
@@ -15,7 +15,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--gds", nargs="+", required=True)
+    parser.add_argument("--gds", nargs="+", required=True, help="the kit's cell libraries")
+    parser.add_argument("--block-gds", nargs="*", default=[], help="hardened blocks placed in the DEF")
     parser.add_argument("--layers", required=True, help="the kit's KLayout technology file")
     parser.add_argument("--black-box", nargs="*", default=["fakeram7_256x32"])
     parser.add_argument("--out", required=True)
@@ -40,6 +41,31 @@ def main():
 
     for gds in args.gds:
         layout.read(gds)
+
+    # A block's GDS holds its own copies of the kit's cells and vias, which are already here: only cells
+    # new to this layout are taken, and the block's placeholder gets the block's top cell content.
+    skip = db.LoadLayoutOptions()
+    skip.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
+    for gds in args.block_gds:
+        block = db.Layout()
+        block.read(gds)
+        if block.dbu != layout.dbu:
+            sys.exit(f"stream: {gds} has a database unit of {block.dbu}, not {layout.dbu}")
+        block_tops = list(block.top_cells())
+        if len(block_tops) != 1 or not layout.has_cell(block_tops[0].name):
+            sys.exit(f"stream: {gds} has no single top cell that the DEF places")
+        source = block_tops[0]
+        target = layout.cell(source.name)
+        if not target.is_empty():
+            sys.exit(f"stream: {source.name} already has a layout")
+        layout.read(gds, skip)
+        for index in block.layer_indexes():
+            target.shapes(layout.layer(block.get_info(index))).insert(source.shapes(index))
+        for instance in source.each_inst():
+            child = layout.cell(block.cell(instance.cell_index).name)
+            array = instance.cell_inst.dup()
+            array.cell_index = child.cell_index()
+            target.insert(array)
 
     # Library cells that the design does not use
     for cell in list(layout.top_cells()):

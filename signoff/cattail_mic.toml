@@ -90,3 +90,10 @@ scheme = "qualified"
 from = ["u_ahb.u_fabric.request_write", "u_ahb.u_fabric.request_word", "u_ahb.u_fabric.request_wdata",
         "u_ahb.u_config.response_rdata"]
 reason = "held from before the request or acknowledge toggle is sent until the other side has answered it"
+
+# HTRANS[1] alone tells an active transfer (NONSEQ, SEQ) from IDLE and BUSY, and the port treats NONSEQ and
+# SEQ alike (Cattail-MIC interface, AHB-Lite)
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ are served alike and IDLE and BUSY alike, so only HTRANS[1] is decoded"

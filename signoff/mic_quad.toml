@@ -54,3 +54,14 @@ input_ns = [0.0, 0.450]
 output_ns = [-0.030, 0.450]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# Configuration inputs that no register reads. Registers are word-aligned, so address bits 1:0 are never
+# decoded, and the widest field that reaches the quadrant is 15 bits (stream STEP, Cattail-MIC interface,
+# Stream registers), so synthesis drops the capture flops of data bits 15 to 31.
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]",
+  "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]",
+  "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]",
+  "cfg_wdata[31]"]
+reason = "address bits 1:0 are a byte offset that word-aligned registers ignore, and no field is wider than 15 bits"
