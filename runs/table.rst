@@ -137,9 +137,81 @@ on the SRAM's typical-only model are estimates.
      - not run
      - 9745
      - `full_size_streams4.rst`_
+   * - quad-final-7
+     - mic_quad
+     - routed, repair on the routed database, fill; both corners loaded
+     - -0.7
+     - -3.5
+     - -15.7 (SS)
+     - 2 tracks
+     - 0 (router)
+     - 5078
+     - `quad_first_route.rst`_
+   * - quad-signoff-1
+     - mic_quad
+     - whole sign-off on quad-final-7: FAIL
+     - -1.7
+     - -3.7
+     - -47.6 (shift)
+     - 
+     - drc pass
+     - 5078
+     - `quad_first_route.rst`_
+   * - quad-expA
+     - mic_quad
+     - detailed route, port buffers, tree as built
+     - -11.0
+     - -186.2
+     - -5.2
+     - 
+     - 0 (router)
+     - not read
+     - `quad_first_route.rst`_
+   * - quad-expB
+     - mic_quad
+     - detailed route, port buffers, tree skew bounded to 40 ps
+     - -22.3
+     - -1330.3
+     - -1.1
+     - 
+     - 0 (router)
+     - not read
+     - `quad_first_route.rst`_
+   * - quad-final-9
+     - mic_quad
+     - final, port buffers, scan_en free in the flow
+     - -5.9
+     - -24.1
+     - -1.3
+     - 0
+     - 0 (router)
+     - 5105
+     - `quad_first_route.rst`_
+   * - quad-final-10
+     - mic_quad
+     - final, hold timed from scan_in, shift minimum on req_in_
+     - -5.2
+     - -33.9
+     - -2.2
+     - 0
+     - 0 (router)
+     - 5108
+     - `quad_first_route.rst`_
+   * - top-final-2
+     - cattail_mic
+     - routed, spine balanced, views of quad-final-7
+     - +31.0
+     - 0
+     - +10.9
+     - 0
+     - 0 (router)
+     - 9385
+     - `cattail_mic_first_route.rst`_
 
 .. _cattail_mic_first_trial.rst: cattail_mic_first_trial.rst
 .. _cattail_mic_regions.rst: cattail_mic_regions.rst
 .. _quad_first_placement.rst: quad_first_placement.rst
 .. _quad_first_clock.rst: quad_first_clock.rst
 .. _full_size_streams4.rst: full_size_streams4.rst
+.. _quad_first_route.rst: quad_first_route.rst
+.. _cattail_mic_first_route.rst: cattail_mic_first_route.rst

@@ -1,0 +1,20 @@
+# Whole sign-off: both levels rebuilt to GDS, the sign-off command on each (the quadrant first, since the top
+# reads its run), then the project's own checks. Every step runs; the target fails if one of them failed.
+
+SIGNOFF_JOBS ?= 4
+
+.PHONY: signoff signoff-quad signoff-top
+
+signoff-quad:
+	$(MAKE) quad-final quad-gds quad-abstract
+	signoff run $(QUAD_CONFIG) -j $(SIGNOFF_JOBS) --record
+
+signoff-top:
+	$(MAKE) top-final top-gds
+	signoff run $(TOP_CONFIG) -j $(SIGNOFF_JOBS) --record
+
+signoff:
+	@failed=""; for step in signoff-quad signoff-top own-checks scan-check reset-x-check; do \
+	  echo "== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
+	echo "signoff: both levels and every own check passed"
