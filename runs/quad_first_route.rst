@@ -1,8 +1,8 @@
 Quadrant to GDS
 ===============
 
-Runs ``quad-final-7``, ``quad-signoff-1``, ``quad-expA``, ``quad-expB`` and ``quad-final-9``, from commit
-28a1173 on. These take the quadrant from its clock tree through global route, detailed route, a repair on
+Runs ``quad-final-7``, ``quad-signoff-1``, ``quad-expA``, ``quad-expB``, ``quad-final-9``, ``quad-final-10``
+and ``quad-signoff-3``, from commit 28a1173 on. These take the quadrant from its clock tree through global route, detailed route, a repair on
 the routed database and fill to a streamed GDS, and give it its first whole sign-off run.
 
 Both corners in one session
@@ -112,12 +112,60 @@ Figures
      - 35,890
      - 5,105.2
      - 62.5%
+   * - ``quad-final-10``
+     - final
+     - -5.2
+     - -33.9
+     - -2.2
+     - 35,970
+     - 5,107.5
+     - 62.5%
 
-In ``quad-final-9`` the router left no marker after the repair on the routed database, hold buffers are
-3,121 cells and 4.91% of the cell area, SLVT is 6.3% of the cells and the four scan chains hold 1,619 flops
-each. The setup misses are port paths of the tight quadrant budgets: ``req_in_`` into E4 (-5.9 ps),
-``req_out_wdata`` (-2.9 ps), ``bank_rdata`` (-1.3 ps) and ``slot_rdata`` (-0.8 ps), each with its port
-buffer now. Mean register insertion is 250.1 ps at SS (late) and 121.7 ps at FF (early), the figure that
-the top balances its spine registers to.
+``quad-signoff-2`` ran on ``quad-final-9`` and was stopped once its main checks had answered: electrical
+passed with the port buffers, and shift hold still missed at 724 endpoints. Those were the ``req_in_`` D
+pins, whose minimum input delay the shift mode had at 0 against 30 ps in the functional mode, and the
+first flop of each chain, whose hold from ``scan_in`` the flow did not time. ``quad-final-10`` takes the
+functional minimum in shift too (the drivers are the same E3 registers of the other quadrants, over the same
+wires) and times hold from ``scan_in`` in the flow.
+
+In ``quad-final-10`` the router left no marker after the repair on the routed database, hold buffers are
+3,206 cells and 4.97% of the cell area, SLVT is 7.0% of the cells and the four scan chains hold 1,619 flops
+each. The setup misses are port paths of the tight quadrant budgets: ``req_in_`` into E4 (-5.2 ps),
+``req_out_wdata`` (-2.1 ps) and ``bank_rdata`` (-0.9 ps), each with its port buffer now. Mean register
+insertion is 250.6 ps at SS (late) and 122.1 ps at FF (early), the figure that the top balances its spine
+registers to.
+
+Whole sign-off on ``quad-final-10`` (``quad-signoff-3``)
+--------------------------------------------------------
+
+26 checks passed and one failed. Excerpt of the report:
+
+::
+
+  PASS  structure    7 of 7 items passed
+  PASS  crossings    2 of 2 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  parasitics, electrical, corners, routing, bench, coverage, macros, power, rtl, ir, gatesim
+  PASS  drc          3 of 3 items passed
+          note: 16631 markers lie in 11 rules that stock blocks break too, and are not judged
+  PASS  exceptions, constrained, clocks, sdc, mutants
+  FAIL  slack        33 of 36 items passed
+          fail setup/func/SS: -0.004259 ns, req_in_valid[3] to req_valid_e4[3]$_SDFF_PP0_/D;
+            6 of 13316 endpoints miss
+          fail hold/func/SS: -0.001871 ns, req_in_wdata[493] to req_wdata_e4[493]$_DFF_P_/D;
+            10 of 13316 endpoints miss
+          fail hold/shift/SS: -0.001871 ns, the same endpoint
+  SIGNOFF FAIL mic_quad (not signed off): 26 passed; failed: slack
+
+Figures of the run: power 60.4 mW at TT (51.3 mW of it the SRAM model's), static IR drop 0.60% (4.2 mV),
+clock latency 230 ps and skew 29 ps at SS, port skew 17 ps, clock slew 32 ps, utilisation 63.3% as
+sign-off counts it (taps included; 62.5% without).
+
+The remaining misses are the E4 capture of ``req_in_`` at SS. The setup miss on ``req_valid_e4[3]`` has
+23 ps of hold slack, and its register is clocked 43 ps before the mean arrival, so a few ps of useful skew
+on that register would close it. The hold misses have about 14 ps of setup slack, less than a hold buffer
+costs at SS. Neither was tried in this pass; both stand in ``signoff/pending`` as ``mic_quad:slack``.
 
 .. image:: mic_quad_final.png
