@@ -134,7 +134,8 @@ First review
      - moderate
      - M1 and M2 follow-pin rails, M5 straps over the whole core, M6 straps,
        and supply pins on M6.
-     - sign-off checks ``grid`` and ``ir`` on the quadrant: not yet run
+     - sign-off checks ``grid`` and ``ir`` on the quadrant: both pass, static
+       drop 0.60% (run ``quad-signoff-3``)
    * - 13
      - The requirement counts cells as placed, 10 to 15% above the synthesized
        count, so sizing on synthesis would overshoot 300,000.

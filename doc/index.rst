@@ -12,3 +12,5 @@ ASAP7 at 1.4 GHz.
    interface
    integration
    design_review
+   dft
+   own_checks

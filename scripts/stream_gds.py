@@ -6,6 +6,7 @@ own GDS, so every instance keeps its master's layout. A master that no GDS provi
 kit's SRAM abstracts, which ship no layout)."""
 
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -22,11 +23,16 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
+    for path in args.lef + args.gds + args.block_gds + [args.def_file]:
+        if not os.path.isfile(path):
+            sys.exit(f"stream: no file {path}")
+
     tech = db.Technology()
     tech.load(args.layers)
     options = tech.load_layout_options
     lefdef = options.lefdef_config
-    lefdef.lef_files = args.lef
+    # The reader takes relative LEF paths from the DEF's folder
+    lefdef.lef_files = [os.path.abspath(lef) for lef in args.lef]
     lefdef.read_lef_with_def = False
     lefdef.macro_resolution_mode = 2
 
