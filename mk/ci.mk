@@ -28,7 +28,7 @@ ci-flow:
 ci-checks:
 	python3 scripts/check_slack.py mic_quad=$(BUILD)/mic_quad/final.timing.rpt \
 	  cattail_mic=$(BUILD)/cattail_mic/final.timing.rpt \
-	  --drc mic_quad=$(BUILD)/mic_quad/final.drc.rpt --drc cattail_mic=$(BUILD)/cattail_mic/final.drc.rpt
+	  --drc mic_quad=$(BUILD)/mic_quad/eco.drc.rpt --drc cattail_mic=$(BUILD)/cattail_mic/eco.drc.rpt
 	python3 scripts/check_top_layout.py --def $(BUILD)/cattail_mic/final.def \
 	  --quad-lef $(BUILD)/mic_quad/abstract/mic_quad.lef --settings flow/cattail_mic/floorplan.tcl
 	$(MAKE) scan-check reset-x-check
