@@ -126,7 +126,9 @@ First review
        plan. Sign-off counts latency and skew one level at a time, so the
        project's flat clock script judges 645 ps and 120 ps over all levels
        and fails make signoff when over.
-     - flat clock script in make signoff: not yet run
+     - flat clock script in make signoff (``own-clock``): 469.9 ps insertion
+       and 51.2 ps skew over all 34,818 array-clock registers at SS, pass
+       (runs ``quad-signoff-3`` and ``top-signoff-2``)
    * - 12
      - M1 rails and M6 straps both ran east-west, and M5 straps only over the
        SRAMs reached no row elsewhere, so the quadrant's cells had no supply
@@ -212,5 +214,6 @@ then stood.
        register insertion (target 450 ps at SS, within 50 ps), handed over as
        an integration requirement. The slot budgets count from that mean, and
        the edge stations are built to match it.
-     - sign-off port-skew check on the top and the measured mean insertion
-       in the run records: not yet run
+     - the spine balanced to the quadrants (``runs/cattail_mic_first_route.rst``),
+       the measured insertion in *Cattail-MIC integration notes*, Slot timing,
+       and sign-off's clocks check on the top (run ``top-signoff-2``)

@@ -96,6 +96,14 @@ These are targets derived in *Cattail-MIC specification, Clocks*. Once the
 block's tree is built, the measured mean insertion at each corner from the
 run records replaces them, and the chip's tree is balanced to that figure.
 
+In the first routed block (flat timing of runs ``quad-signoff-3`` and
+``top-signoff-2``, with extracted wires) the 34,818 array-clock registers of
+all levels see the clock between 418.7 and 469.9 ps after the pin at SS, and
+between 263.7 and 298.8 ps at FF, so both corners' windows hold every register
+of the block. The spine's registers were balanced to a mean of 477.7 ps at SS
+(estimate of the top's clock stage, run ``top-final-4``). TT was not measured
+flat.
+
 On the block's side, the slot budgets count from the mean clock arrival at
 its registers (``at_mean_arrival`` in the block's SDC), not from the pin. The
 edge stations, which hold the slot registers E1 and E10 beside the pins, are

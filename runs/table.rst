@@ -197,6 +197,36 @@ on the SRAM's typical-only model are estimates.
      - 0 (router)
      - 5108
      - `quad_first_route.rst`_
+   * - quad-signoff-3
+     - mic_quad
+     - whole sign-off on quad-final-10: 26 pass, slack fails
+     - -4.3
+     - -7.1
+     - -1.9
+     - 
+     - drc pass
+     - 5107
+     - `quad_first_route.rst`_
+   * - top-final-4
+     - cattail_mic
+     - routed, views of quad-final-10; 19 router rounds to 0 markers
+     - +6.3
+     - 0
+     - +9.2
+     - 0
+     - 0 (router)
+     - 9631
+     - `cattail_mic_first_route.rst`_
+   * - top-signoff-2
+     - cattail_mic
+     - whole sign-off on top-final-4 (partial answer at landing): slack passes, electrical fails
+     - pass
+     - 0
+     - pass
+     - 
+     - lvs pass, drc not answered
+     - 9631
+     - `cattail_mic_first_route.rst`_
    * - top-final-2
      - cattail_mic
      - routed, spine balanced, views of quad-final-7
