@@ -73,7 +73,7 @@ eqcheck-quad-fault: $(EQ_QUAD)/job.yaml $(EQ_QUAD)/in/ref.v $(EQ_QUAD)/in/net.v 
 	$(call eqcheck_plant_fault,$(EQ_QUAD),$(EQ_OUT)/quad_fault)
 	$(call eqcheck_run,$(EQ_OUT)/quad_fault,mic_quad with an inverter made a buffer,1)
 
-# Top: the global route stage with the four quadrants as boxes, scan as at the quadrant
+# Top: the routed layout with the four quadrants as boxes, scan as at the quadrant
 eqcheck-top: $(EQ_TOP)/job.yaml $(EQ_TOP)/in/ref.v $(EQ_TOP)/in/net.v
 	$(call eqcheck_run,$(EQ_TOP),cattail_mic,0)
 
