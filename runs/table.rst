@@ -217,6 +217,16 @@ on the SRAM's typical-only model are estimates.
      - 0 (router)
      - 9631
      - `cattail_mic_first_route.rst`_
+   * - top-signoff-1
+     - cattail_mic
+     - whole sign-off on top-final-4: stopped after lvs failed on the GDS (south quadrants misplaced)
+     - not read
+     - not read
+     - not read
+     - 
+     - lvs fail
+     - 9631
+     - `cattail_mic_first_route.rst`_
    * - top-signoff-2
      - cattail_mic
      - whole sign-off on top-final-4 (partial answer at landing): slack passes, electrical fails
