@@ -451,7 +451,17 @@ timing already carries the other 18 ps). The inside need is what the quadrant
 spends from its pin to its register. An output is the same the other way
 round. For ``req_out_`` to ``req_in_`` both ends are quadrant pins, so the two
 budgets share the spine: the spine gets their sum less 694 ps, which is
-416 ps against a need of 361 ps.
+386 ps against a need of 361 ps.
+
+The ``req_out_`` and ``req_in_`` budgets were 520 and 590 ps until the
+quadrant's routed layout showed its side short (quad-signoff-3 and
+quad-final-10): with 5% OCV on both branches of a 250 ps tree, the early and
+late arrivals of one register lie 37 to 38 ps apart at SS, so an input path
+gets about 75 ps less than the inside need above, and ``req_in_valid`` into
+E4 missed setup by 4.3 ps and ``req_out_wdata`` by 5.8 ps, with the hold
+window at the same pins 1.9 ps short. The spine's side of these paths had
+43.7 ps of setup slack at the top (top-final-4, both quadrant views), so
+15 ps of it went to each quadrant end: 505 and 575 ps.
 
 .. list-table::
    :header-rows: 1
@@ -482,14 +492,14 @@ budgets share the spine: the spine gets their sum less 694 ps, which is
      - E3-E4
      - 465 (spine and far side)
      - 133
-     - 520
+     - 505
      - -30
    * - ``req_in_*``
      - in
      - E3-E4
      - 535 (near side and spine)
      - 69
-     - 590
+     - 575
      - 30
    * - ``bank_rdata``, ``bank_tag``
      - out
