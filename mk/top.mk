@@ -23,14 +23,15 @@ QUAD_INSERTION ?= $(BUILD)/mic_quad/insertion.rpt
 QUAD_GDS ?= $(BUILD)/mic_quad/final.gds
 
 TOP_COMMON_TCL := $(sort $(wildcard flow/common/*.tcl))
-TOP_FLOORPLAN_TCL := flow/cattail_mic/floorplan.tcl flow/cattail_mic/pins.tcl flow/cattail_mic/pdn.tcl
+TOP_FLOORPLAN_TCL := flow/cattail_mic/floorplan.tcl flow/cattail_mic/pins.tcl flow/cattail_mic/pdn.tcl \
+  flow/cattail_mic/margins.tcl
 TOP_PLACE_TCL := flow/cattail_mic/place.tcl flow/cattail_mic/htree.tcl flow/cattail_mic/regions.tcl
 TOP_CLOCK_TCL := flow/cattail_mic/clock.tcl flow/cattail_mic/tap_report.tcl
 TOP_GROUTE_TCL := flow/cattail_mic/groute.tcl flow/cattail_mic/path_groups.tcl flow/cattail_mic/tap_report.tcl
 
 TOP_ENV = FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_OUT=$(TOP_OUT) FLOW_HOOKS=$(FLOW_HOOKS) \
   FLOW_LEFS="$(TOP_LEFS)" FLOW_LIBS="$(TOP_LIBS)" FLOW_LIBS_FAST="$(TOP_LIBS_FAST)" FLOW_SDC=$(TOP_FUNC_SDC) \
-  FLOW_QUAD_INSERTION=$(QUAD_INSERTION) \
+  FLOW_QUAD_INSERTION=$(QUAD_INSERTION) FLOW_MARGINS=flow/cattail_mic/margins.tcl \
   FLOW_NETLIST=$(TOP_OUT)/synth/cattail_mic.v TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) TOP_REGIONS="$(TOP_REGIONS)"
 
 # Every stage of the top runs on four threads
