@@ -461,7 +461,12 @@ gets about 75 ps less than the inside need above, and ``req_in_valid`` into
 E4 missed setup by 4.3 ps and ``req_out_wdata`` by 5.8 ps, with the hold
 window at the same pins 1.9 ps short. The spine's side of these paths had
 43.7 ps of setup slack at the top (top-final-4, both quadrant views), so
-15 ps of it went to each quadrant end: 505 and 575 ps.
+15 ps of it went to each quadrant end: 505 and 575 ps. The hold side of
+``req_out_`` was the same window seen from below: its -30 ps minimum put a hold
+buffer on outputs that then missed setup by 1.3 ps (quad-final-11). Its far end
+is a ``req_in_`` pin that asks 30 ps of its own, and the spine's side of these
+paths had 49.4 ps of hold slack at FF (top-final-4), so the minimum at
+``req_out_`` is -15 ps: the spine's wires and buffers cover the other 15.
 
 .. list-table::
    :header-rows: 1
@@ -493,7 +498,7 @@ window at the same pins 1.9 ps short. The spine's side of these paths had
      - 465 (spine and far side)
      - 133
      - 505
-     - -30
+     - -15
    * - ``req_in_*``
      - in
      - E3-E4
