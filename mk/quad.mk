@@ -93,7 +93,7 @@ $(QUAD_OUT)/route.def: $(QUAD_OUT)/route.hash $(QUAD_OUT)/groute.def
 
 # Repair on the routed database
 $(QUAD_OUT)/eco.hash: $(QUAD_OUT)/route.hash FORCE
-	$(call content_hash,$(TOOLS_ID),$(QUAD_OUT)/route.hash flow/mic_quad/eco.tcl)
+	$(call content_hash,$(TOOLS_ID),$(QUAD_OUT)/route.hash flow/mic_quad/eco.tcl $(wildcard tools/hooks/*.tcl))
 
 $(QUAD_OUT)/eco.def: $(QUAD_OUT)/eco.hash $(QUAD_OUT)/route.def
 	$(QUAD_ENV) $(PNR_RUN) $(QUAD_OUT)/eco.log flow/mic_quad/eco.tcl > /dev/null \

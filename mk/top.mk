@@ -108,7 +108,7 @@ $(TOP_OUT)/route.def: $(TOP_OUT)/route.hash $(TOP_OUT)/groute.def
 
 # Repair on the routed database
 $(TOP_OUT)/eco.hash: $(TOP_OUT)/route.hash FORCE
-	$(call content_hash,$(TOOLS_ID),$(TOP_OUT)/route.hash flow/cattail_mic/eco.tcl)
+	$(call content_hash,$(TOOLS_ID),$(TOP_OUT)/route.hash flow/cattail_mic/eco.tcl $(wildcard tools/hooks/*.tcl))
 
 $(TOP_OUT)/eco.def: $(TOP_OUT)/eco.hash $(TOP_OUT)/route.def
 	$(TOP_ENV) $(PNR_RUN) $(TOP_OUT)/eco.log flow/cattail_mic/eco.tcl > /dev/null \
