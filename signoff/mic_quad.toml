@@ -28,11 +28,11 @@ reason = "scan flops are swapped in after the floorplan and chains stitched by l
 # clock arrival at the quadrant's registers. The first entry that matches a port binds.
 [[timing.port]]
 name = ["req_out_*"]
-output_ns = [-0.030, 0.520]
+output_ns = [-0.015, 0.505]
 
 [[timing.port]]
 name = ["req_in_*"]
-input_ns = [0.030, 0.590]
+input_ns = [0.030, 0.575]
 
 [[timing.port]]
 name = ["bank_*"]
