@@ -128,7 +128,8 @@ First review
        and fails make signoff when over.
      - flat clock script in make signoff (``own-clock``): 469.9 ps insertion
        and 51.2 ps skew over all 34,818 array-clock registers at SS, pass
-       (runs ``quad-signoff-3`` and ``top-signoff-2``)
+       (runs ``quad-signoff-3`` and ``top-signoff-2``); on the current layouts
+       467.9 ps and 39.9 ps (runs ``quad-signoff-5`` and ``top-check-6``)
    * - 12
      - M1 rails and M6 straps both ran east-west, and M5 straps only over the
        SRAMs reached no row elsewhere, so the quadrant's cells had no supply

@@ -96,13 +96,15 @@ These are targets derived in *Cattail-MIC specification, Clocks*. Once the
 block's tree is built, the measured mean insertion at each corner from the
 run records replaces them, and the chip's tree is balanced to that figure.
 
-In the first routed block (flat timing of runs ``quad-signoff-3`` and
-``top-signoff-2``, with extracted wires) the 34,818 array-clock registers of
-all levels see the clock between 418.7 and 469.9 ps after the pin at SS, and
-between 263.7 and 298.8 ps at FF, so both corners' windows hold every register
-of the block. The spine's registers were balanced to a mean of 477.7 ps at SS
-(estimate of the top's clock stage, run ``top-final-4``). TT was not measured
-flat.
+In the routed block (flat timing of runs ``quad-signoff-5`` and
+``top-check-6``, on the layouts of ``quad-final-19`` and ``top-final-6``, with
+sign-off's extracted wires) the 34,818 array-clock registers of all levels see
+the clock between 428.0 and 467.9 ps after the pin at SS, and between 265.2 and
+296.8 ps at FF, so both corners' windows hold every register of the block.
+The spine's registers were balanced to a mean of 489.7 ps at SS against a
+target of 483.8 ps (estimates of the top's clock stage, run ``top-final-6``).
+The first routed block (``quad-signoff-3`` and ``top-signoff-2``) gave 418.7 to
+469.9 ps and 263.7 to 298.8 ps. TT was not measured flat.
 
 On the block's side, the slot budgets count from the mean clock arrival at
 its registers (``at_mean_arrival`` in the block's SDC), not from the pin. The

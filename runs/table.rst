@@ -247,6 +247,116 @@ on the SRAM's typical-only model are estimates.
      - 0 (router)
      - 9385
      - `cattail_mic_first_route.rst`_
+   * - quad-final-11
+     - mic_quad
+     - final; reference read after parasitics, budgets 505/575 ps
+     - -1.3
+     - not read
+     - +2.9
+     - 0
+     - 0 (router)
+     - not read
+     - `closure_pass.rst`_
+   * - quad-final-12
+     - mic_quad
+     - final; req_out_ minimum -15 ps
+     - -2.8
+     - -4.2
+     - +1.4
+     - 0
+     - 0 (router)
+     - not read
+     - `closure_pass.rst`_
+   * - quad-final-13
+     - mic_quad
+     - final; repair weighs period higher (left out)
+     - -2.9
+     - -3.7
+     - +1.3
+     - 0
+     - 0 (router)
+     - not read
+     - `closure_pass.rst`_
+   * - quad-final-14
+     - mic_quad
+     - final; three repair rounds on the routed database
+     - -0.1
+     - -0.4
+     - +1.3
+     - 0
+     - 0 (router)
+     - not read
+     - `closure_pass.rst`_
+   * - quad-final-15
+     - mic_quad
+     - final; rounds with 3 ps in hand
+     - -0.6
+     - -1.0
+     - +1.4
+     - 0
+     - 0 (router)
+     - 5141
+     - `closure_pass.rst`_
+   * - quad-final-18
+     - mic_quad
+     - final; buffer thresholds after the rounds
+     - +0.04
+     - 0
+     - +1.4
+     - 0
+     - 0 (router)
+     - 5141
+     - `closure_pass.rst`_
+   * - quad-check-18
+     - mic_quad
+     - sign-off slack, electrical, clocks on quad-final-18
+     - +5.6
+     - 0
+     - +5.3
+     - 
+     - not run
+     - 5141
+     - `closure_pass.rst`_
+   * - quad-final-19
+     - mic_quad
+     - final; same layout as quad-final-18, views for top-final-6
+     - +0.04
+     - 0
+     - +1.4
+     - 0
+     - 0 (router)
+     - 5141
+     - `closure_pass.rst`_
+   * - top-signoff-3
+     - cattail_mic
+     - whole sign-off on top-final-4, stopped for the new layouts: 21 checks pass (drc, lvs, power, slack among them), none failed; electrical, routing, ir, clocks, sdc, constrained, exceptions, levels, record not answered
+     - pass
+     - 0
+     - pass
+     - 
+     - drc and lvs pass
+     - 9631
+     - `closure_pass.rst`_
+   * - top-final-5
+     - cattail_mic
+     - repair stage with full design repair: stopped
+     - -72.4
+     - -10929
+     - not read
+     - 0
+     - 9033 (router)
+     - not read
+     - `closure_pass.rst`_
+   * - top-final-6
+     - cattail_mic
+     - final; slew by drivers, slot margins, views of quad-final-19
+     - +9.3
+     - 0
+     - +9.0
+     - 0
+     - 0 (router)
+     - 9190
+     - `closure_pass.rst`_
 
 .. _cattail_mic_first_trial.rst: cattail_mic_first_trial.rst
 .. _cattail_mic_regions.rst: cattail_mic_regions.rst
@@ -255,3 +365,4 @@ on the SRAM's typical-only model are estimates.
 .. _full_size_streams4.rst: full_size_streams4.rst
 .. _quad_first_route.rst: quad_first_route.rst
 .. _cattail_mic_first_route.rst: cattail_mic_first_route.rst
+.. _closure_pass.rst: closure_pass.rst

@@ -1,0 +1,206 @@
+Closing the port windows
+========================
+
+Runs ``quad-final-11`` to ``quad-final-19``, ``quad-check-18``, ``top-final-5`` and ``top-final-6``, and
+the whole sign-off runs named at the end, from commit 987bdd5 on. These close the quadrant's last slack
+misses, mend the top's slew and take the slot ports to flat timing.
+
+Why the quadrant missed by a few ps
+-----------------------------------
+
+``quad-signoff-3`` failed slack at ``req_in_valid`` into E4 (setup -4.3 ps) and at ``req_in_wdata`` into E4
+(hold -1.9 ps), and the flow's own report saw the same paths 1 to 6 ps apart from sign-off. Two causes were
+found in the paths:
+
+* OCV on both branches. The port budgets count from the register nearest the mean clock arrival. With 5%
+  derate the early and late arrivals of one register at SS lie 37 to 38 ps apart on a 250 ps tree, so an
+  input path loses about 75 ps of the period to the two branches, and the window between the setup and
+  the hold of an E4 register was 15 to 20 ps wide.
+* The flow's reference register. The SDC picks that register as it is read, and the flow read it at each
+  stage's restore, before the stage's wires had parasitics. The flow thus counted from a register other
+  than sign-off's: 216.3 ps early arrival against sign-off's 209.9 ps at the hold miss.
+
+Changes, each in its own commit:
+
+* Every stage that times the built tree reads the SDC again once its parasitics are in place
+  (``refresh_constraints`` in ``flow/common/setup.tcl``). The flow then picked the register that sign-off
+  picks.
+* Budgets (*Cattail-MIC plan*, Quadrant port budgets): ``req_in_`` 590 to 575 ps, ``req_out_`` 520 to
+  505 ps, and the ``req_out_`` hold minimum -30 to -15 ps. The spine's side of these paths had 43.7 ps of
+  setup and 49.4 ps of hold slack at the top (``top-final-4``), so the crossbar now gets 386 ps against
+  its need of 361 ps.
+* The repair on the routed database runs in rounds, each extracted and timed afresh, with 3 ps of setup
+  in hand (``eco_rounds`` in ``flow/common/eco.tcl``). Then buffers on paths still short of that margin
+  take another threshold of the same footprint where hold keeps its margin (``eco_buffer_thresholds``): the
+  repair leaves the buffer alone behind a port, and that buffer (RVT, driving the wire to its E4 register)
+  set the last misses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Worst path
+   * - quad-final-11
+     - reference read after parasitics; budgets 505/575 ps
+     - -1.3
+     - +2.9
+     - ``req_out_wdata`` behind a hold buffer
+   * - quad-final-12
+     - ``req_out_`` minimum -15 ps
+     - -2.8
+     - +1.4
+     - ``req_in_bank`` into E4, BUFx2 at the port
+   * - quad-final-13
+     - repair weighs period higher against area
+     - -2.9
+     - +1.3
+     - same as quad-final-12; left out
+   * - quad-final-14
+     - three rounds of repair on the routed database
+     - -0.1
+     - +1.3
+     - rounds ended at -2.83, -0.65 and -0.09 ps
+   * - quad-final-15
+     - rounds with 3 ps of setup in hand
+     - -0.6
+     - +1.4
+     - port buffers that the repair leaves
+   * - quad-final-16, -17
+     - buffer thresholds
+     - not reached
+     -
+     - the step stopped on the timer's cleared paths and on several path groups a path; mended
+   * - quad-final-18
+     - buffer thresholds (134 buffers)
+     - +0.04
+     - +1.4
+     - 35,971 cells, SLVT 8.2%, utilization 62.87%, 0 router markers
+   * - quad-final-19
+     - same scripts after the top's slew step was added
+     - +0.04
+     - +1.4
+     - the same layout; the views of this run feed ``top-final-6``
+
+Sign-off's slack, electrical and clocks checks on ``quad-final-18`` (``quad-check-18``, with
+``--only``): all pass; setup +5.6 ps and hold +5.3 ps at SS, with 36 of 36 slack items.
+
+::
+
+  PASS  electrical   13 of 13 items passed, 619 s
+  PASS  slack        36 of 36 items passed, 619 s
+  PASS  clocks       10 of 10 items passed, 2464 s
+  figures: period_ns=0.714 setup_slack_ns=0.005616 hold_slack_ns=0.005311
+
+The top's slew and its slot ports
+---------------------------------
+
+``top-signoff-2`` failed electrical on slew at 38 pins at SS. The flow's last design repair ran on global
+routes, so routed wires that came out longer than their estimates were never seen again.
+
+The first try, ``top-final-5``, ran the tool's full design repair at the start of the repair on the routed
+database. It found 184 slew misses but also 2,748 long wires and 4,136 nets into or over the quadrants
+that it wanted with sharper edges, and put 4,461 buffers on 4,251 nets. Setup fell to -72.4 ps at 300
+endpoints (``u_quad1/req_in_row[84]``), the router ended with 9,033 markers, and extraction refused the
+layout for 2,220 shorts. The run was stopped there and that repair taken out.
+
+Slew is now mended by the drivers alone (``eco_slew_drivers``): each net whose slew at some load comes
+within 60 ps of the 320 ps limit gets the next stronger cell of its driver's family and threshold (a hold
+buffer gives way to a plain buffer) that brings every load under 260 ps while hold through it keeps its
+margin. Clock nets are left to the tree. On the routed layout of ``top-final-5`` this changed 20 drivers,
+mostly hold buffers on long wires, and left no pin over 260 ps and the slack as it was.
+
+Flat timing counts the slot budgets from a quadrant register near the mean of all levels, which shares only
+the H-tree's trunk with the edge stations, so it gets less common-path credit than the top alone, whose
+reference is a spine register. On ``top-final-4`` the top alone gave +13.0 ps at ``slot_rdata`` and flat
+timing -23.2 ps; at ``slot_wdata`` hold +10.4 and -1.5 ps. The flow now repairs the slot outputs' setup
+with 40 ps and the slot inputs' hold with 15 ps in hand (``flow/cattail_mic/margins.tcl``); the SDC that
+sign-off reads is unchanged.
+
+The final layouts: ``quad-final-19`` and ``top-final-6``
+---------------------------------------------------------
+
+``quad-final-19`` repeats ``quad-final-18`` exactly (same scripts but for the top's slew step, which the
+quadrant does not call). ``top-final-6`` took the quadrant's views from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - mic_quad (quad-final-19)
+     - cattail_mic (top-final-6)
+   * - Setup / hold WNS in the flow, extracted (ps)
+     - +0.04 / +1.4
+     - +9.3 / +9.0
+   * - Cells after routing
+     - 35,971
+     - 58,669
+   * - Cell area (um2)
+     - 5,140.5
+     - 9,190.3
+   * - SLVT share
+     - 8.2%
+     - 9.7%
+   * - Hold buffers (share of cell area)
+     - 3,470 (5.26%)
+     - 1,827 (1.42%)
+   * - Router markers after the last repair
+     - 0
+     - 0
+   * - Clock
+     - mean insertion 254.3 ps late at SS, 122.5 ps early at FF
+     - taps 199.0 to 203.6 ps (4.6 ps); spine mean 489.7 ps against 483.8 ps (clock-stage estimates)
+
+Equivalence of both routed netlists with the RTL passes (1,232 and 5,052 points, ``eqcheck-5``), the scan
+shift goes through all 19 chains (36,777 flops, 0 wrong bits) and the four-state reset check passes
+(``dft-5``).
+
+Whole sign-off of the quadrant (``quad-signoff-5``)
+---------------------------------------------------
+
+26 checks pass, among them slack (36 of 36 items, setup +5.6 ps and hold +5.3 ps), electrical, clocks,
+drc (17,412 markers only in the 11 rules that stock blocks break too, not judged), lvs, routing, grid, ir
+(0.63% static drop on VDD), power (60.6 mW), gatesim, equiv, mutants and coverage. It failed ``sdc`` alone,
+because the configuration still held the old ``req_`` budgets against the new SDC:
+
+::
+
+  FAIL  sdc          16 of 20 items passed, 1877 s
+        fail input_delay/func: req_in_bank[0], req_in_bank[10], req_in_bank[11] and 717 more: [0.03, 0.575] ns
+             against the mean clock arrival at SS (min at most 0.03, max at least 0.59)
+        fail output_delay/func: req_out_bank[0], ... and 189 more: [-0.015, 0.505] ns against the mean clock
+             arrival at SS (min at most -0.03, max at least 0.52)
+  SIGNOFF FAIL mic_quad (not signed off): 26 passed; failed: sdc
+
+The configuration's ``[[timing.port]]`` entries now carry the specification's new figures. An earlier
+start of this run (``quad-signoff-4``) was stopped after its slack check failed only on the stale pending
+row ``mic_quad:slack`` (36 of 36 items passed).
+
+Own checks on the final layouts
+-------------------------------
+
+On sign-off's netlists and extracted parasitics of ``quad-signoff-5`` (quadrant) and of ``top-check-6``
+(the top, from a sign-off run with ``--only electrical`` on ``top-final-6``, stopped once its layout and
+parasitics were written):
+
+::
+
+  own-timing (flat, 202,589 cells)
+  mode   corner   cells  setup WNS   setup TNS   hold WNS    hold TNS  (ps)
+  func   SS      202589       18.9         0.0       21.0         0.0
+  func   FF      202589      190.1         0.0        7.4         0.0
+  shift  SS      202589      195.1         0.0       21.0         0.0
+  shift  FF      202589      469.7         0.0        7.4         0.0
+
+  own-clock
+  mode   corner clock       registers  quadrant insertion    skew earliest  (ps)
+  func   SS     array_clk       34818     25904     467.9    39.9    428.0
+  func   FF     array_clk       34818     25904     296.8    31.6    265.2
+
+  own-taps (sign-off's extraction): spread 3.0 ps (202.5 to 205.5 ps late at SS)
+  own-slvt: quadrant 8.2%, top 9.7%;  own-hold: quadrant 5.26%, top 1.42%
+  own-quad-layout and own-top-layout: pass
+
+The flat slot paths that missed before now pass: setup +18.9 ps and hold +7.4 ps at their worst.
