@@ -153,7 +153,7 @@ quadrant does not call). ``top-final-6`` took the quadrant's views from it.
      - mean insertion 254.3 ps late at SS, 122.5 ps early at FF
      - taps 199.0 to 203.6 ps (4.6 ps); spine mean 489.7 ps against 483.8 ps (clock-stage estimates)
 
-Equivalence of both routed netlists with the RTL passes (1,232 and 5,052 points, ``eqcheck-5``), the scan
+Equivalence of both routed netlists with the RTL passes (1,232 and 5,052 points, ``equiv-5``), the scan
 shift goes through all 19 chains (36,777 flops, 0 wrong bits) and the four-state reset check passes
 (``dft-5``).
 
@@ -174,7 +174,8 @@ because the configuration still held the old ``req_`` budgets against the new SD
              arrival at SS (min at most -0.03, max at least 0.52)
   SIGNOFF FAIL mic_quad (not signed off): 26 passed; failed: sdc
 
-The configuration's ``[[timing.port]]`` entries now carry the specification's new figures. An earlier
+The configuration's ``[[timing.port]]`` entries now carry the specification's new figures, and the sdc
+check run alone with them on the same layout passes (``quad-sdc-5``: ``PASS  sdc  20 of 20 items``). An earlier
 start of this run (``quad-signoff-4``) was stopped after its slack check failed only on the stale pending
 row ``mic_quad:slack`` (36 of 36 items passed).
 

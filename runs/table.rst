@@ -327,6 +327,26 @@ on the SRAM's typical-only model are estimates.
      - 0 (router)
      - 5141
      - `closure_pass.rst`_
+   * - quad-signoff-5
+     - mic_quad
+     - whole sign-off on quad-final-19: 26 checks pass, sdc fails on the configuration's old req_ budgets
+     - +5.6
+     - 0
+     - +5.3
+     - 
+     - drc, lvs, routing pass
+     - 5140
+     - `closure_pass.rst`_
+   * - quad-sdc-5
+     - mic_quad
+     - sign-off sdc check alone on quad-final-19, corrected configuration: pass
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 5140
+     - `closure_pass.rst`_
    * - top-signoff-3
      - cattail_mic
      - whole sign-off on top-final-4, stopped for the new layouts: 21 checks pass (drc, lvs, power, slack among them), none failed; electrical, routing, ir, clocks, sdc, constrained, exceptions, levels, record not answered
