@@ -205,3 +205,34 @@ parasitics were written):
   own-quad-layout and own-top-layout: pass
 
 The flat slot paths that missed before now pass: setup +18.9 ps and hold +7.4 ps at their worst.
+
+Whole sign-off of the top (``top-signoff-4``)
+---------------------------------------------
+
+On ``top-final-6`` with the views of ``quad-final-19``, started at 01:11 with ``-j 6``. Answered when this
+was written (the remaining checks were still running):
+
+::
+
+  PASS  lock, size, design, structure, bench, equiv, coverage, rtl, gatesim, mutants
+  PASS  lvs          7 of 7 items passed, 2226 s
+  PASS  placement    4 of 4 items passed, 2770 s
+  PASS  grid         7 of 7 items passed, 3480 s
+  PASS  macros       7 of 7 items passed, 3676 s
+  PASS  crossings    6 of 6 items passed, 3767 s
+  PASS  electrical   13 of 13 items passed, 4312 s
+  PASS  parasitics   3 of 3 items passed, 4316 s
+  PASS  slack        48 of 48 items passed, 4320 s
+        note: timed by the project's Liberty views as given, not flat: mic_quad
+  PASS  corners      11 of 11 items passed, 4321 s
+  PASS  drc          3 of 3 items passed, 5118 s
+        note: the deck ran on 176 of the die's 880 windows; --seed draws others
+        note: 155890 markers lie in 16 rules that stock blocks break too, and are not judged
+  PASS  power        4 of 4 items passed, 6710 s
+        note: each mic_quad counts with the 60.55 mW of its own run
+
+electrical, which failed on slew in ``top-signoff-2``, passes. Not answered at landing (03:27, after
+2 h 16 min): routing, ir, clocks, sdc, constrained, exceptions, levels and record; ``own-ir`` waits on the
+top's ir check.
+``top-signoff-3`` (on the earlier layout ``top-final-4``, stopped for these runs) had passed power and
+21 checks in all, with no failure.

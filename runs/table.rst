@@ -357,6 +357,16 @@ on the SRAM's typical-only model are estimates.
      - drc and lvs pass
      - 9631
      - `closure_pass.rst`_
+   * - top-signoff-4
+     - cattail_mic
+     - whole sign-off on top-final-6: 22 checks pass (electrical, slack, drc, lvs, power among them), none failed at landing; routing, ir, clocks, sdc, constrained, exceptions, levels, record still running
+     - pass
+     - 0
+     - pass
+     - 
+     - drc and lvs pass
+     - 9190
+     - `closure_pass.rst`_
    * - top-final-5
      - cattail_mic
      - repair stage with full design repair: stopped
