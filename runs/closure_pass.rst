@@ -236,3 +236,12 @@ electrical, which failed on slew in ``top-signoff-2``, passes. Not answered at l
 top's ir check.
 ``top-signoff-3`` (on the earlier layout ``top-final-4``, stopped for these runs) had passed power and
 21 checks in all, with no failure.
+
+Weaknesses of these steps
+-------------------------
+
+* The slew step reads the violators from the timer's text report and passes over a line whose pin it
+  cannot find (a port, for one) without saying so; at the top it found every pin it read (20 drivers).
+* The threshold step judges hold through each changed buffer only; paths that the change speeds up
+  elsewhere are left to the final report, which showed none below the margin.
+* The slot margins of the top's flow come from one layout's difference between flat and top-only timing.
