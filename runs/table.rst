@@ -327,6 +327,26 @@ on the SRAM's typical-only model are estimates.
      - 0 (router)
      - 5141
      - `closure_pass.rst`_
+   * - quad-signoff-4
+     - mic_quad
+     - whole sign-off on quad-final-19, stopped: slack failed only on the stale pending row mic_quad:slack (36 of 36 items passed)
+     - +5.6
+     - 0
+     - +5.3
+     - 
+     - lvs passes
+     - 5140
+     - `closure_pass.rst`_
+   * - top-check-6
+     - cattail_mic
+     - sign-off electrical alone on top-final-6, stopped once its netlist and parasitics (used by the own checks) were written
+     - not read
+     - 
+     - not read
+     - 
+     - not run
+     - 9190
+     - `closure_pass.rst`_
    * - quad-signoff-5
      - mic_quad
      - whole sign-off on quad-final-19: 26 checks pass, sdc fails on the configuration's old req_ budgets
