@@ -179,6 +179,29 @@ check run alone with them on the same layout passes (``quad-sdc-5``: ``PASS  sdc
 start of this run (``quad-signoff-4``) was stopped after its slack check failed only on the stale pending
 row ``mic_quad:slack`` (36 of 36 items passed).
 
+Whole sign-off of the quadrant with the corrected configuration (``quad-signoff-6``)
+------------------------------------------------------------------------------------
+
+The layout was rebuilt at 8cfebc4, because a comment in the repair script is among the stage inputs, and
+came out with the same figures as ``quad-final-19``. The whole run (``-j 6``, 33 min) signs the quadrant off:
+
+::
+
+  PASS  slack        36 of 36 items passed, 404 s
+  PASS  electrical   13 of 13 items passed, 402 s
+  PASS  routing      5 of 5 items passed, 1469 s
+  PASS  drc          3 of 3 items passed, 1745 s
+        note: 17412 markers lie in 11 rules that stock blocks break too, and are not judged
+  PASS  ir           2 of 2 items passed, 1779 s
+  PASS  clocks       10 of 10 items passed, 1795 s
+  PASS  sdc          20 of 20 items passed, 1803 s
+  PASS  mutants      2 of 2 items passed, 1956 s
+  figures: ... power_mw=60.551 period_ns=0.714 setup_slack_ns=0.005616 hold_slack_ns=0.005311 ...
+  SIGNOFF PASS mic_quad: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The mutants check passes its bars and names seven survivors (three over all modules, four in control
+logic). The bench's notes list each survivor with the reason it lives or the run that now catches it.
+
 Own checks on the final layouts
 -------------------------------
 

@@ -367,6 +367,16 @@ on the SRAM's typical-only model are estimates.
      - not run
      - 5140
      - `closure_pass.rst`_
+   * - quad-signoff-6
+     - mic_quad
+     - whole sign-off on quad-final-19 (rebuilt at 8cfebc4, same DEF) with the corrected configuration: SIGNOFF PASS, 27 checks
+     - +5.6
+     - 0
+     - +5.3
+     - 
+     - drc, lvs, routing pass
+     - 5140
+     - `closure_pass.rst`_
    * - top-signoff-3
      - cattail_mic
      - whole sign-off on top-final-4, stopped for the new layouts: 21 checks pass (drc, lvs, power, slack among them), none failed; electrical, routing, ir, clocks, sdc, constrained, exceptions, levels, record not answered
