@@ -36,6 +36,8 @@ def ir_figures(run):
         raise ReadError(f"{path}: the ir check was not run")
     figures = dict(report.get("figures", {}))
     figures.update(report.get("checks", {}).get("ir", {}).get("figures", {}))
+    # A check's figures come as {"value": ...}, the run's summary figures as plain numbers
+    figures = {key: value.get("value") if isinstance(value, dict) else value for key, value in figures.items()}
     for key in ("ir_drop_pct", "ir_drop_mv"):
         if not isinstance(figures.get(key), (int, float)):
             raise ReadError(f"{path} has no figure {key}")
