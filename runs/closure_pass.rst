@@ -260,6 +260,71 @@ top's ir check.
 ``top-signoff-3`` (on the earlier layout ``top-final-4``, stopped for these runs) had passed power and
 21 checks in all, with no failure.
 
+Whole sign-off of the top (``top-signoff-5``)
+---------------------------------------------
+
+On ``top-final-6`` (rebuilt at 8cfebc4 with the same figures) and the views of ``quad-final-19``, with
+``-j 8``, after ``quad-signoff-6``. This is the first top run to answer every check. It took 2 h 18 min,
+and 28 checks pass. It fails on ir alone:
+
+::
+
+  PASS  electrical   13 of 13 items passed, 4235 s
+  PASS  slack        48 of 48 items passed, 4244 s
+  PASS  drc          3 of 3 items passed, 4116 s
+        note: 155890 markers lie in 16 rules that stock blocks break too, and are not judged
+  PASS  lvs          7 of 7 items passed, 1950 s
+  PASS  clocks       16 of 16 items passed, 6873 s
+  PASS  sdc          23 of 23 items passed, 6875 s
+  PASS  power        4 of 4 items passed, 7279 s
+  FAIL  ir           0 of 2 items passed, 8182 s
+        fail drop/VDD: 4.9786 % (at most 2), 34.8 mV at u_quad0 (118.287, 181.797)
+        fail drop/VSS: 4.7974 % (at most 2), 33.6 mV at u_quad0 (118.287, 181.413)
+        note: static, with ideal supplies: VDD over its 10 pin shapes on M8; VSS over its 10 pin shapes on M8
+  PASS  routing      5 of 5 items passed, 8264 s
+  PASS  levels       1 of 1 items passed
+  PASS  goals        3 of 3 items passed
+  figures: ... power_mw=270.68 period_ns=0.714 setup_slack_ns=0.02282 hold_slack_ns=0.009328 ...
+  SIGNOFF FAIL cattail_mic (not signed off): 28 passed; failed: ir
+
+Setup is +22.8 ps and hold +9.3 ps on sign-off's extraction. The top's own cells see at most 0.70% on VDD
+and 0.84% on VSS. The miss is at the quadrant copies, 3.3% to 5.0%. The ir check loads each ``mic_quad``
+with the 60.55 mW of its own run. Its current file shows that load taken at one node on each of the
+copy's 14 M6 supply straps, on the quadrant's centre line. About 86 mA a copy therefore enters the straps
+at the two top M7 straps (10.8 um pitch) next to that line and runs along M6 to it, 2 to 5 mA a strap
+from each side. The grid over the quadrants is too coarse for a load drawn that way. The miss is listed in
+``signoff/pending`` as ``cattail_mic:ir`` and, for the project's own figure, ``own/ir``.
+
+The routing check found 187 markers on its first tiling of the die (17 um tiles), nearly all on shapes of a few
+nm such as an M5 patch that overlaps a via's enclosure. It then checked the same places on a second
+tiling (21 um) and passed, with 0 violations. A scratch run of the router's own rule check on the final DEF,
+over the whole die on three gcell grids, found no marker either.
+
+Own checks and tests after the whole runs
+-----------------------------------------
+
+``own-ir`` first stopped with ``no figure ir_drop_pct``, because it expected plain numbers where sign-off
+writes ``{"value": ...}`` for a check's figures. With that fixed it reads both runs and fails:
+
+::
+
+  copy     net    pins  top at pins     own     sum
+  u_quad0  VDD       1       4.979%  0.629%  5.608%
+  FAIL u_quad0 VDD: the top drops 4.979% at its pins (top's limit 2%)
+  FAIL: 16 of the IR figures missed
+
+The other own checks pass on the netlists and parasitics of ``quad-signoff-6`` and ``top-signoff-5``, with
+the same figures as on ``top-check-6`` (flat setup +18.9 ps and hold +7.4 ps, insertion 467.9 ps and skew
+39.9 ps at SS, taps 3.0 ps).
+
+The mutants check of the quadrant (``quad-signoff-6``) left seven mutants alive and the top's (``top-signoff-5``)
+five. New stimulus in the ``streams``, ``dma`` and ``array_reset`` runs catches four of the quadrant's
+seven. The quadrant's mutants check, run alone on the new programs (``quad-mutants-7``), catches 29 of 30
+over all modules and 18 of 20 in control logic. The eight that live on are listed with their reasons in
+``tb/README.rst``: two are equivalent, and six change only behaviour that the specification leaves free.
+The top's check run alone on the new programs (``top-mutants-7``) leaves the same five alive. The bench,
+coverage and gatesim checks were run again on the new programs (``tests-8``).
+
 Weaknesses of these steps
 -------------------------
 

@@ -397,6 +397,56 @@ on the SRAM's typical-only model are estimates.
      - drc and lvs pass
      - 9190
      - `closure_pass.rst`_
+   * - top-signoff-5
+     - cattail_mic
+     - whole sign-off on top-final-6 (rebuilt at 8cfebc4, same figures): 28 checks pass, every check answered, ir fails (4.98% VDD at u_quad0 against 2%)
+     - +22.8
+     - 0
+     - +9.3
+     - 
+     - drc, lvs, routing pass
+     - 9190
+     - `closure_pass.rst`_
+   * - quad-mutants-7
+     - mic_quad
+     - sign-off mutants check alone with the new bench programs: 29 of 30 over all modules, 18 of 20 in control logic
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - `closure_pass.rst`_
+   * - top-mutants-7
+     - cattail_mic
+     - sign-off mutants check alone with the new bench programs: the same five survivors as top-signoff-5
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - `closure_pass.rst`_
+   * - tests-8
+     - both
+     - sign-off lock, design, bench, coverage, gatesim and mutants alone at both levels with the new bench programs
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - `closure_pass.rst`_
+   * - top-ir-grid-1
+     - cattail_mic
+     - sign-off's ir script for VDD on top-signoff-5's layout with the top's grid rebuilt in variants (M7 and M8 pitch): 4.98% as built, 3.0% with M7 at 5.4 um, 2.06% with M8 at 10.8 um too
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - `closure_pass.rst`_
    * - top-final-5
      - cattail_mic
      - repair stage with full design repair: stopped
