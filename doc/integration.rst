@@ -182,21 +182,21 @@ outside this 3%.
    * - SRAM power at full rate
      - 2.5 mW each, 80 mW for 32 (estimate)
      - the specification's figure, no characterized model
-   * - Block power, sustained workload, SS
-     - not yet run
-     - run records
    * - Block power, sustained workload, TT
-     - not yet run
-     - run records
-   * - Leakage at SS
-     - not yet run
-     - run records
+     - 270.7 mW, of which 60.55 mW in each quadrant (macro power of the four 242.2 mW)
+     - run ``top-signoff-5``, sign-off power check
+   * - Block power, sustained workload, SS
+     - not run (sign-off reports TT)
+     - 
+   * - Leakage at TT
+     - 1.11 mW a quadrant, 0.19 mW in the top's own cells
+     - runs ``quad-signoff-6`` and ``top-signoff-5``
    * - Static IR drop, worst quadrant
-     - not yet run
-     - run records
+     - 0.63% on VDD, 0.58% on VSS
+     - run ``quad-signoff-6``
    * - Static IR drop, top
-     - not yet run
-     - run records
+     - 4.98% at the quadrant copies (fails the 2.0% share); 0.84% at the top's own cells
+     - run ``top-signoff-5``, listed open in ``signoff/pending``
 
 Test
 ----

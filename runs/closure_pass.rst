@@ -300,6 +300,41 @@ nm such as an M5 patch that overlaps a via's enclosure. It then checked the same
 tiling (21 um) and passed, with 0 violations. A scratch run of the router's own rule check on the final DEF,
 over the whole die on three gcell grids, found no marker either.
 
+Grid variants for the IR miss (``top-ir-grid-1``)
+-------------------------------------------------
+
+To size the fix, sign-off's own ir script for VDD was run again on the layout database of
+``top-signoff-5``, with the same cell and quadrant powers, after the top's grid had been removed and built
+again from ``flow/cattail_mic/pdn.tcl`` with other M7 and M8 straps. The sources are the M8 straps, as in
+sign-off. The unchanged grid gives sign-off's figure again. Only VDD was run, and the signal wires were
+left as they are, so these figures say nothing about routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top grid
+     - Worst VDD drop
+     - At u_quad0
+   * - as built: M7 0.544 um at 10.8 um pitch, M8 1.6 um at 21.6 um
+     - 34.8 mV, 4.98%
+     - 4.98%
+   * - M7 at 5.4 um
+     - 21.0 mV, 3.00%
+     - 2.53%
+   * - M7 at 5.4 um, M8 at 10.8 um
+     - 14.4 mV, 2.06%
+     - 1.58%
+   * - M7 1.0 um wide at 5.4 um, M8 at 10.8 um
+     - 10.8 mV, 1.54%
+     - 0.68%
+   * - M7 at 2.7 um, M8 at 10.8 um
+     - 8.5 mV, 1.22%
+     - 1.22%
+
+M7 at 2.7 um pitch takes about half of M7 over the die, against the top's 101 mm of signal wire on M7
+out of about 1,370 mm of M7 track. The worst point still follows the quadrant's centre line, so the
+variant with the finer pitch depends least on where the straps fall against that line.
+
 Own checks and tests after the whole runs
 -----------------------------------------
 
