@@ -429,7 +429,7 @@ on the SRAM's typical-only model are estimates.
      - `closure_pass.rst`_
    * - tests-8
      - both
-     - sign-off lock, design, bench, coverage, gatesim and mutants alone at both levels with the new bench programs
+     - sign-off lock, design, bench, coverage, gatesim and mutants alone at both levels with the new bench programs: all pass; mutants 29 of 30 and 18 of 20 at the quadrant, 27 of 30 and 18 of 20 at the top
      - 
      - 
      - 
