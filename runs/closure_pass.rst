@@ -335,6 +335,50 @@ M7 at 2.7 um pitch takes about half of M7 over the die, against the top's 101 mm
 out of about 1,370 mm of M7 track. The worst point still follows the quadrant's centre line, so the
 variant with the finer pitch depends least on where the straps fall against that line.
 
+The finest variant through the flow (``top-final-7``, ``top-signoff-6``)
+-----------------------------------------------------------------------
+
+The last variant was taken through the top's flow in a separate checkout, with these two lines of
+``flow/cattail_mic/pdn.tcl`` changed and nothing else. The change is not in this commit's flow, because the
+whole sign-off run on its layout had not finished when this landed.
+
+::
+
+  add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.224 -pitch 2.7 -offset 2.0
+  add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 4.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - ``top-final-6`` (as built)
+     - ``top-final-7`` (finer grid)
+   * - Flow setup / hold WNS
+     - +9.3 / +9.0 ps
+     - +33.9 / +10.3 ps
+   * - Router markers
+     - 0
+     - 0
+   * - Cells, cell area
+     - 58,669, 9,190.3 um2
+     - 59,287, 9,220.3 um2
+   * - SLVT share, hold buffers
+     - 9.7%, 1.42%
+     - 10.1%, 1.91%
+   * - H-tree tap spread (flow)
+     - 4.6 ps
+     - 3.8 ps
+   * - Spine mean insertion against target
+     - 489.7 against 483.8 ps
+     - 496.0 against 483.8 ps
+
+A second checkout with the same change built the same ``final.def`` byte for byte (SHA-256 ``7c527ee1``).
+The whole sign-off run on it (``top-signoff-6``, ``-j 11``) had passed these checks at landing, none
+failed: lock, size, design, structure, bench, equiv, coverage, rtl, crossings, gatesim, placement,
+mutants, grid, lvs, drc, macros, electrical, parasitics, slack (48 of 48) and corners. Its clocks, sdc,
+constrained, exceptions, power, ir and routing had not answered, since sign-off runs the constraint audits
+of the top one at a time.
+
 Own checks and tests after the whole runs
 -----------------------------------------
 

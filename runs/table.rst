@@ -447,6 +447,26 @@ on the SRAM's typical-only model are estimates.
      - not run
      - 
      - `closure_pass.rst`_
+   * - top-final-7
+     - cattail_mic
+     - final, in a separate checkout with the top's M7 straps at 2.7 um and M8 at 10.8 um (not in the committed flow)
+     - +33.9
+     - 0
+     - +10.3
+     - 0
+     - 0 (router)
+     - 9220
+     - `closure_pass.rst`_
+   * - top-signoff-6
+     - cattail_mic
+     - whole sign-off on top-final-7, unfinished at landing: 20 checks pass (slack, electrical, drc, lvs among them), none failed; clocks, sdc, constrained, exceptions, power, ir, routing not answered
+     - pass
+     - 0
+     - pass
+     - 
+     - drc and lvs pass
+     - 9220
+     - `closure_pass.rst`_
    * - top-final-5
      - cattail_mic
      - repair stage with full design repair: stopped
