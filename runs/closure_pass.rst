@@ -375,9 +375,12 @@ whole sign-off run on its layout had not finished when this landed.
 A second checkout with the same change built the same ``final.def`` byte for byte (SHA-256 ``7c527ee1``).
 The whole sign-off run on it (``top-signoff-6``, ``-j 11``) had passed these checks at landing, none
 failed: lock, size, design, structure, bench, equiv, coverage, rtl, crossings, gatesim, placement,
-mutants, grid, lvs, drc, macros, electrical, parasitics, slack (48 of 48) and corners. Its clocks, sdc,
-constrained, exceptions, power, ir and routing had not answered, since sign-off runs the constraint audits
-of the top one at a time.
+mutants, grid, lvs, drc, macros, electrical, parasitics, slack (48 of 48) and corners. It was stopped
+before landing, with clocks, sdc, constrained, exceptions, ir and routing unanswered. Its power check
+passed but is not valid: that checkout's build held no sign-off run of the quadrant, so power counted the
+quadrants only by their Liberty views (28.4 mW in all on VDD against 270.7 mW in ``top-signoff-5``), and its
+VDD drop of 0.44% leaves the quadrants' current out. The IR figure of this grid therefore rests on the
+rebuilt-grid run above (1.22%) until a whole run beside the quadrant's own run answers it.
 
 Own checks and tests after the whole runs
 -----------------------------------------

@@ -459,7 +459,7 @@ on the SRAM's typical-only model are estimates.
      - `closure_pass.rst`_
    * - top-signoff-6
      - cattail_mic
-     - whole sign-off on top-final-7, unfinished at landing: 20 checks pass (slack, electrical, drc, lvs among them), none failed; clocks, sdc, constrained, exceptions, power, ir, routing not answered
+     - whole sign-off on top-final-7, stopped: 20 checks pass (slack, electrical, drc, lvs among them), none failed; power and ir ran without the quadrant's own run, so they leave the quadrants' current out and do not count; clocks, sdc, constrained, exceptions, routing not answered
      - pass
      - 0
      - pass
