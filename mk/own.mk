@@ -44,8 +44,8 @@ OWN_DEV_VARS = OWN_LEVELS=$(OWN_DEV) OWN_QUAD_DEF=$(BUILD)/mic_quad/clock.def \
 
 $(OWN_OUT)/%: PNR_THREADS := $(OWN_THREADS)
 
-OWN_CHECKS := own-timing own-clock own-slvt own-hold own-ir own-quad-layout own-top-layout own-taps
-OWN_BAD := own-timing-bad own-clock-bad own-slvt-bad own-hold-bad own-ir-bad
+OWN_CHECKS := own-timing own-clock own-slvt own-hold own-ir own-quad-layout own-top-layout own-taps own-reset-paths
+OWN_BAD := own-timing-bad own-clock-bad own-slvt-bad own-hold-bad own-ir-bad own-reset-paths-bad
 
 .PHONY: own-checks own-checks-dev own-bad own-bad-dev own-dev $(OWN_CHECKS) $(OWN_BAD)
 
@@ -207,3 +207,19 @@ own-taps:
 	  $(PNR_RUN) $(OWN_OUT)/taps/taps.log flow/signoff/taps.tcl > /dev/null \
 	  || { tail -20 $(OWN_OUT)/taps/taps.log; exit 1; }
 	cat $(OWN_OUT)/taps/taps.rpt
+
+# Paths from each raw reset into the other clock domain's registers, on the top's final netlist
+own_reset_paths = mkdir -p $(dir $(4)) && OWN_LIBS="$(KIT_LIBS_SS) $(QUAD_VIEWS)/mic_quad.lib" OWN_NETLISTS="$(1)" \
+  OWN_TOP=$(2) OWN_REPORT=$(4) $(PNR_RUN) $(3) flow/signoff/reset_paths.tcl > /dev/null || { tail -20 $(3); exit 1; }
+
+own-reset-paths: PNR_THREADS := $(OWN_THREADS)
+own-reset-paths:
+	$(call own_reset_paths,$(OWN_TOP_NETLIST),$(OWN_TOP),$(OWN_OUT)/reset_paths/top.log,$(OWN_OUT)/reset_paths/top.rpt)
+	python3 scripts/own_reset_paths.py $(OWN_OUT)/reset_paths/top.rpt
+
+# A small netlist with the fault: the raw fabric reset clears an array-clock flop that resets array registers,
+# and the raw array reset reaches a fabric-clock register through logic
+own-reset-paths-bad: PNR_THREADS := $(OWN_THREADS)
+own-reset-paths-bad:
+	$(call own_reset_paths,tests/cases/reset_paths/fault.v,reset_fault,$(OWN_OUT)/bad/reset_paths.log,$(OWN_OUT)/bad/reset_paths.rpt)
+	$(call own_expect_failure,python3 scripts/own_reset_paths.py $(OWN_OUT)/bad/reset_paths.rpt,$(OWN_OUT)/bad/reset_paths.out,^FAIL reset paths: 3 paths)
