@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan check of the placed block top: quadrant placement, channel, spine, aspect, pins and routing layers."""
+"""Floorplan check of the placed block top: fixed outline, quadrant placement, channel, spine, aspect, pins and routing layers."""
 
 import argparse
 import re
@@ -22,6 +22,18 @@ def macro_size(lef_path, name):
     if not match:
         raise LayoutError(f"no SIZE of {name} in {lef_path}")
     return float(match.group(1)), float(match.group(2))
+
+
+def fixed_outline(path):
+    names = ("die_ux", "die_uy", "quad_width", "quad_height", "west_x", "east_x", "south_y", "north_y")
+    text = Path(path).read_text()
+    figures = {}
+    for name in names:
+        match = re.search(rf"^set {name} (-?[\d.]+)\s*$", text, re.M)
+        if not match:
+            raise LayoutError(f"no fixed figure {name} in {path}")
+        figures[name] = float(match.group(1))
+    return figures
 
 
 def read_def(path):
@@ -66,9 +78,23 @@ def check(args):
             raise LayoutError(f"missing file {path}")
     width, height = macro_size(args.quad_lef, "mic_quad")
     die, quads, pins = read_def(args.def_file)
+    outline = fixed_outline(args.settings)
     require(sorted(quads) == ["u_quad0", "u_quad1", "u_quad2", "u_quad3"], f"quadrants placed: {sorted(quads)}")
     if failures:
         return failures, {}
+
+    # Fixed outline of the flow settings
+    fixed_die = [0.0, 0.0, outline["die_ux"], outline["die_uy"]]
+    require(all(abs(a - b) < 0.0005 for a, b in zip(die, fixed_die)),
+            f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um is not the fixed {fixed_die[2]:.3f} x {fixed_die[3]:.3f} um")
+    require(abs(width - outline["quad_width"]) < 0.0005 and abs(height - outline["quad_height"]) < 0.0005,
+            f"quadrant LEF {width:.3f} x {height:.3f} um is not the fixed {outline['quad_width']:.3f} x {outline['quad_height']:.3f} um")
+    origins = {"u_quad0": ("west_x", "north_y"), "u_quad1": ("east_x", "north_y"),
+               "u_quad2": ("west_x", "south_y"), "u_quad3": ("east_x", "south_y")}
+    for name, (x_name, y_name) in origins.items():
+        x, y = outline[x_name], outline[y_name]
+        require(abs(quads[name][0] - x) < 0.0005 and abs(quads[name][1] - y) < 0.0005,
+                f"{name} at ({quads[name][0]:.3f}, {quads[name][1]:.3f}), not at the fixed ({x:.3f}, {y:.3f})")
 
     # Mirrored pairs: north R0, south MX
     for name in ("u_quad0", "u_quad1"):
