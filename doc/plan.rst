@@ -636,17 +636,18 @@ Floorplan
 Quadrant
 ~~~~~~~~
 
-First figures take 0.12 um2 a cell, and are redone from each placement. A
-quadrant holds about 8,000 um2 of cells and 8 SRAMs of 8.36 x 42 um
-(2,810 um2). At 63% utilization (cells and macros over the core, on the final
-layout) the core is 17,200 um2.
+A quadrant holds 8 SRAMs of 8.36 x 42 um (2,809 um2) and its standard cells.
+Between synthesis and the final layout the clock tree, timing repair and hold
+buffers add to the cell area, and we allow 15% for that (``layout_growth`` of
+1.15 on the synthesized area, counted after the scan swap). Cells and SRAMs
+may fill at most 63% of the core on the final layout.
 
 The requirement asks for quadrants of about 2.3:1 and a block of about 2:1. We
 read "about" as within 10%, so quadrants lie between 2.07:1 and 2.53:1 and the
-block between 1.8:1 and 2.2:1. At 2.3:1 a quadrant would be 199 x 86.5 um and
-the block 424 x 243 um, which is 1.74:1 and out of range. We therefore take
-2.5:1, a quadrant of about 207 x 83 um and a block of about 441 x 236 um
-(1.87:1). The floorplan check in CI holds both ratios.
+block between 1.8:1 and 2.2:1. At 2.3:1 the quadrant's core would be about
+170 x 76 um and the block, with a 16 um column, about 373 x 228 um, which is
+1.64:1 and out of range. We therefore take 2.5:1. The floorplan check in CI
+holds both ratios, and the outline that results is given in `Fixed outline`_.
 
 The long edge faces the spine. Every quadrant pin sits on that edge, on M3 and
 M5, in the crossbar's port order. From west to east: ``slot_``, ``ret_``,
@@ -670,7 +671,7 @@ Top
 The quadrants are placed as mirrored pairs: ``u_quad0`` and ``u_quad1`` north
 in R0, ``u_quad2`` and ``u_quad3`` south in MX, so that each pair's pins share
 x positions across the spine. The channel between the west and east quadrants
-is 10 um, within the 12 um limit.
+is planned at 10 um, within the 12 um limit.
 
 The spine's height is set by the wires that cross the line between the west
 and east pairs.
@@ -707,8 +708,7 @@ of the spine there. M3 (36 nm), M5 (48 nm) and M7 (64 nm) give 64 vertical
 tracks a micron, so a 16 um column has about 1,000 tracks, and the wires take
 about 70% of what is left after the reserve.
 
-The block is then 16 + 207 + 10 + 207 = 440 um wide and 83 + 70 + 83 = 236 um
-tall. Its pins sit on the west edge on M4 and M6: slots 0 to 7 from north to
+The block's pins sit on the west edge on M4 and M6: slots 0 to 7 from north to
 south beside the north quadrants and the upper spine, then the array clock on
 the spine's centre line with the other clock, resets, AXI4, AHB-Lite and scan
 beside it, then slots 8 to 15.
@@ -724,6 +724,67 @@ beside it, then slots 8 to 15.
 
 The first top-level trial, with quadrant abstracts, checks global-route
 overflow in the spine and the west column before anything else is tuned.
+
+Fixed outline
+~~~~~~~~~~~~~
+
+The outlines of both levels are fixed figures in the flow settings, so that a
+new netlist moves neither the quadrant's LEF nor the top. They were derived
+once from the quadrant's synthesis that ``quad-signoff-6`` signed off (27,711
+cells, 3,978.4 um2 of standard cells, and 4,450.5 um2 once its 6,476 flops are
+swapped for scan flops).
+
+For the quadrant, cells and SRAMs take 4,450.5 x 1.15 + 2,809.0 = 7,927.1 um2,
+so the core needs 12,582.7 um2 at 63%, or 177.36 x 70.94 um at 2.5:1. The
+width is rounded up to whole sites (3,285 of 0.054 um) and the height to the
+2.16 um step at which the SRAM's M4 pins meet their tracks (33 steps). The die
+adds a margin of four rows (1.08 um) on every side. With this core the netlist
+fills 62.69%, which leaves 33.8 um2 of cell area (0.8%, about 200 cells) before
+the limit. Note that a netlist beyond that needs a new outline, and so a new
+top.
+
+For the top, each quadrant's lower left corner sits on the 0.432 um step common
+to the sites and the M3, M5 and M7 tracks, so a quadrant takes 179.712 um of
+x. The planned channel of 10 um becomes 10.368 um on that step, which leaves
+10.530 um between the quadrants, and the spine of 70 um becomes 70.200 um in
+whole rows. The height is 2 x 73.440 + 70.200 + 2 x 1.080 = 219.240 um. With a
+16 um column the block would be only 1.77:1, so the column is widened to
+27.216 um (63 steps) for 1.82:1. The width is then 1.296 + 27.216 + 179.712 +
+10.368 + 179.550 + 1.080 = 399.222 um, where the west edge is 1.08 um rounded
+up to the step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``mic_quad``
+     - ``cattail_mic``
+   * - Die (um)
+     - 179.550 x 73.440
+     - 399.222 x 219.240
+   * - Die area (um2), specification's limit
+     - 13,186.2, at most 13,200
+     - 87,525.4, at most 87,600
+   * - Core, lower left and upper right (um)
+     - (1.080, 1.080), (178.470, 72.360)
+     - (1.296, 1.080), (398.142, 218.160)
+   * - Quadrant origins (um)
+     -
+     - west x 28.512, east x 218.592, south y 1.080, north y 144.720
+   * - Column, channel, spine (um)
+     -
+     - 27.216, 10.530, 70.200 (y 74.520 to 144.720)
+   * - Utilization with growth, limit
+     - 62.69%, at most 63%
+     -
+
+The quadrant's floorplan stops with an error when the scan-swapped cell area
+times 1.15, with the SRAMs, would fill more than 63% of the fixed core. The
+top's floorplan stops when the quadrant's LEF is not 179.550 x 73.440 um, and
+when its figures would leave a column under 16 um, a channel outside 10 to
+12 um, a spine under 70 um, or a quadrant outside the core or off its grid.
+The top's layout check in CI also holds the die and the quadrant origins of the
+layout to these figures.
 
 Placement rules
 ~~~~~~~~~~~~~~~
