@@ -487,6 +487,26 @@ on the SRAM's typical-only model are estimates.
      - 0 (router)
      - 9190
      - `closure_pass.rst`_
+   * - quad-outline-1
+     - mic_quad
+     - floorplan with the fixed outline: floorplan.def and .odb as before, utilization 62.69% with growth
+     - not read
+     - not read
+     - not read
+     - not reached
+     - not run
+     - 4450.5 (floorplan, after the scan swap)
+     - `fixed_outline.rst`_
+   * - top-outline-1
+     - cattail_mic
+     - floorplan with the fixed outline: floorplan.def and .odb as before
+     - not read
+     - not read
+     - not read
+     - not reached
+     - not run
+     - not read
+     - `fixed_outline.rst`_
 
 .. _cattail_mic_first_trial.rst: cattail_mic_first_trial.rst
 .. _cattail_mic_regions.rst: cattail_mic_regions.rst
@@ -496,3 +516,4 @@ on the SRAM's typical-only model are estimates.
 .. _quad_first_route.rst: quad_first_route.rst
 .. _cattail_mic_first_route.rst: cattail_mic_first_route.rst
 .. _closure_pass.rst: closure_pass.rst
+.. _fixed_outline.rst: fixed_outline.rst
