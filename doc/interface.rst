@@ -328,8 +328,11 @@ Where requests meet
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-flop
-synchronizer in each clock domain that it reaches. Inside the block every
+Each reset is asserted asynchronously in its own clock domain and released
+there through a two-flop synchronizer. The other domain sees it only through
+a two-flop synchronizer of its own, so the logic that keeps running takes it
+on its own clock edges, both when it asserts and when it releases. Inside the
+block every
 register that can take a fire, a DMA word or a configuration access is reset
 from the last stage of the array reset pipeline, so no port accepts a
 transfer while the logic behind it is in reset.
@@ -344,8 +347,10 @@ transfer while the logic behind it is in reset.
        cleared. Loads in flight are dropped (no ``slot_rvalid``). Stores
        fired in the last 8 cycles before the assertion may or may not be
        written. SRAM contents are otherwise kept. The DMA engine and every
-       DMA word held in a bank are cleared. AHB transfers end with ERROR and
-       change nothing. ``axi_awready`` and ``axi_arready`` fall within 4
+       DMA word held in a bank are cleared. An AHB transfer under way ends
+       with ERROR, or with OKAY where its answer had already left the
+       configuration registers; what it wrote is cleared by the reset either
+       way. ``axi_awready`` and ``axi_arready`` fall within 4
        ``fabric_clk`` edges of the assertion, and a burst accepted in those
        edges is handled like any other accepted burst. Each accepted write
        burst has its remaining beats taken and discarded and gets SLVERR on
@@ -364,23 +369,34 @@ transfer while the logic behind it is in reset.
        not affected. An AHB write in flight may or may not have been
        performed.
 
-Either reset also takes the link between the two domains down. The DMA
-engine is held in reset, then keeps ``dma_cancel`` high for a clearing period
-of 6 more ``array_clk`` cycles, in which it ignores ``dma_done`` and
-``dma_rvalid``. Only then does it report the link clear, and the fabric side
-reopens. At the minimum reset length ``dma_cancel`` is therefore high for at
-least 12 cycles (4 in the reset, 1 to the first edge after the release, 2 in
-the link synchronizer and 5 of counting). Every ``dma_done`` or
+Either reset also takes the link between the two domains down, in three
+steps that each side takes on its own clock:
+
+1. The array side holds the DMA engine and the configuration sequence, on
+   the third ``array_clk`` edge after an array reset asserts, or once its
+   synchronizer shows a fabric reset. The engine raises ``dma_cancel`` and
+   drops its link-ready flag.
+2. The fabric side clears its half of the crossing FIFOs and of the AHB-Lite
+   handshake when its synchronizer shows the flag low. Until then it keeps
+   that state as it is, and its front ends, held by their own reset or closed
+   by an array reset seen through a synchronizer, move nothing across.
+3. The array side clears its own half when its synchronizer shows that the
+   fabric side has cleared.
+
+A side therefore never reads the other's pointers or toggles while they are
+being cleared. Once both resets are released and the array side has cleared,
+the engine runs its clearing period of 6 ``array_clk`` cycles with
+``dma_cancel`` still high, in which it ignores ``dma_done`` and
+``dma_rvalid``. Only then does it raise the link-ready flag, and the fabric
+side reopens when it sees the flag. At the minimum reset length
+``dma_cancel`` is high for at least 12 cycles. Every ``dma_done`` or
 ``dma_rvalid`` pulse that a quadrant does not drop must reach the spine
 within 11 cycles of ``dma_cancel`` rising at its port.
 
 The minimum assertion of either reset is 4 cycles of the slower clock in the
-mode (4 ns in functional mode, 16 ns in scan shift). The link needs a little
-over one ``array_clk`` cycle of it, because the engine's link-ready flag must
-fall before the fabric side samples it again after the release, or the
-fabric side would reopen on a stale flag. The rest is margin for the
-asynchronous clears of the synchronizers and for scan shift, where both
-clocks run at the same rate.
+mode (4 ns in functional mode, 16 ns in scan shift). The other domain's
+synchronizer needs one cycle of its clock of it. The link's steps do not
+depend on the length, because each waits for the step before it.
 
 First legal access after a reset. Edges are counted from the first rising
 edge of the clock that comes at least a setup time after the reset's
@@ -406,13 +422,13 @@ release.
        crosses, so a master must not rely on either answer there.
 
 The AXI4 figure comes from the link release. After an array reset the
-quadrants leave reset at ``array_clk`` edge 4 and the link synchronizer at
-edge 6. The clearing period ends at edge 12, which is at most 8.6 ns after
-the release. The fabric side's synchronizer passes the link-ready flag by
-``fabric_clk`` edge 11, the front end's own synchronizer by edge 13, and the
-ready outputs rise at edge 14 at the latest. A fabric reset alone is shorter,
-because the array side starts its clearing period 2 ``array_clk`` edges after
-the release.
+quadrants leave reset at ``array_clk`` edge 4. The array side clears its half
+of the link at edge 5 and releases the engine at edge 6, and the clearing
+period ends at edge 12, which is at most 8.6 ns after the release. The fabric
+side's synchronizer passes the link-ready flag by ``fabric_clk`` edge 11, and
+the ready outputs rise at edge 12 at the latest. After a fabric reset alone
+the array side releases the engine 3 ``array_clk`` edges after the release at
+the earliest, or once the fabric side has cleared if that comes later.
 
 Quadrant ports
 --------------

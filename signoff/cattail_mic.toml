@@ -36,12 +36,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the spine's scan flops are swapped in after the floorplan and its three chains stitched by location after global placement"
 
-# Raw resets, released through the reset synchronizers of each domain
+# Raw resets: each clears its own domain's synchronizers and reaches the other domain only at the first stage
+# of a synchronizer there
 [[crossing]]
 scheme = "reset"
 from = ["array_rst_n", "fabric_rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously at the pins, released through two-flop synchronizers in each clock domain"
+reason = "each asserts asynchronously only in its own clock domain and is released there through a two-flop synchronizer; the other domain samples it through a two-flop synchronizer of its own, so that its registers take it on their own clock edges, on assertion and on release"
 
 # Scan ports in both modes: the fabric-clock chain first, then the array-clock chains
 [[timing.port]]
@@ -68,14 +69,15 @@ input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.500]
 
 # Synchronized control between the clocks: Gray pointers of the five AXI4 FIFOs, the AHB request and
-# acknowledge toggles, and the DMA engine's run state that the fabric front end waits for
+# acknowledge toggles, the DMA engine's run state that the fabric side's link reset follows, and that link
+# reset, which the array side waits for before it clears its half of the link
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_dma.u_aw_fifo.wr_gray_q", "u_dma.u_aw_fifo.rd_gray_q", "u_dma.u_w_fifo.wr_gray_q", "u_dma.u_w_fifo.rd_gray_q",
         "u_dma.u_ar_fifo.wr_gray_q", "u_dma.u_ar_fifo.rd_gray_q", "u_dma.u_b_fifo.wr_gray_q", "u_dma.u_b_fifo.rd_gray_q",
         "u_dma.u_r_fifo.wr_gray_q", "u_dma.u_r_fifo.rd_gray_q", "u_ahb.u_fabric.request_toggle",
-        "u_ahb.u_config.acknowledge_toggle", "u_dma.u_engine.run_q"]
-reason = "Gray-coded FIFO pointers and handshake toggles, each through a two-flop synchronizer of mic_sync"
+        "u_ahb.u_config.acknowledge_toggle", "u_dma.u_engine.run_q", "u_reset.u_fabric_link_sync.stage"]
+reason = "Gray-coded FIFO pointers, handshake toggles and the two link flags, each through a two-flop synchronizer of mic_sync"
 
 # Held data: FIFO words read behind a synchronized write pointer, and the AHB request and response words
 # that stay steady from before their toggle is sent until it is acknowledged
