@@ -385,7 +385,7 @@ steps that each side takes on its own clock:
 
 A side therefore never reads the other's pointers or toggles while they are
 being cleared. Once both resets are released and the array side has cleared,
-the engine runs its clearing period of 6 ``array_clk`` cycles with
+the engine runs its clearing period of 7 ``array_clk`` cycles with
 ``dma_cancel`` still high, in which it ignores ``dma_done`` and
 ``dma_rvalid``. Only then does it raise the link-ready flag, and the fabric
 side reopens when it sees the flag. At the minimum reset length
@@ -424,9 +424,9 @@ release.
 The AXI4 figure comes from the link release. After an array reset the
 quadrants leave reset at ``array_clk`` edge 4. The array side clears its half
 of the link at edge 5 and releases the engine at edge 6, and the clearing
-period ends at edge 12, which is at most 8.6 ns after the release. The fabric
-side's synchronizer passes the link-ready flag by ``fabric_clk`` edge 11, and
-the ready outputs rise at edge 12 at the latest. After a fabric reset alone
+period ends at edge 13, which is at most 9.3 ns after the release. The fabric
+side's synchronizer passes the link-ready flag by ``fabric_clk`` edge 12, and
+the ready outputs rise at edge 13 at the latest. After a fabric reset alone
 the array side releases the engine 3 ``array_clk`` edges after the release at
 the earliest, or once the fabric side has cleared if that comes later.
 
