@@ -33,11 +33,12 @@ PYTHON_EXE ?= python3
 
 # Content hash of a stage's inputs. The file is rewritten only when its content changes, so a stage is redone
 # only then, also where the build folder comes back beside a fresh checkout with new file dates.
+# Each make writes its own temporary file, because CI's lanes can hash the same stage at the same time.
 # $(1): settings as text, $(2): input files
 define content_hash
 	@mkdir -p $(@D)
-	@( echo '$(strip $(1))'; sha256sum $(2) ) > $@.tmp || { rm -f $@.tmp; exit 1; }
-	@if cmp -s $@.tmp $@; then rm -f $@.tmp; else mv -f $@.tmp $@; echo "inputs changed: $@"; fi
+	@tmp=$$(mktemp $@.XXXXXX) && { ( echo '$(strip $(1))'; sha256sum $(2) ) > $$tmp || { rm -f $$tmp; exit 1; }; } \
+	  && if cmp -s $$tmp $@; then rm -f $$tmp; else chmod 644 $$tmp && mv -f $$tmp $@ && echo "inputs changed: $@"; fi
 endef
 
 .PHONY: all FORCE
