@@ -144,7 +144,7 @@ quad-check: $(QUAD_OUT)/place.def
 
 # Constraints and taps against the specification's limits, before routing
 quad-early: $(QUAD_OUT)/place.def
-	signoff run $(QUAD_CONFIG) --early $(QUAD_OUT)/place.def --out $(QUAD_OUT)/early
+	signoff run $(QUAD_CONFIG) -j $(SIGNOFF_JOBS) --early $(QUAD_OUT)/place.def --out $(QUAD_OUT)/early
 
 # A script of one's own on the quadrant's databases, for inspection: make quad-tcl TCL=FILE
 quad-tcl:
