@@ -2,6 +2,7 @@
 
 CI_OUT ?= $(BUILD)/ci
 CI_FLOW_THREADS := 8
+CI_TOP_THREADS := 4
 CI_BENCH_JOBS := 3
 CI_MUTANT_JOBS := 4
 CI_EARLY_JOBS := 3
@@ -71,11 +72,11 @@ ci-quad-checks: ci-quad-flow ci-mutants
 
 # Top flow up to global route, on the quadrant's views and insertion
 ci-top-place: ci-quad-flow
-	$(call ci_lane,top-groute TOP_THREADS=$(CI_FLOW_THREADS))
+	$(call ci_lane,top-groute TOP_THREADS=$(CI_TOP_THREADS))
 
 # Detailed route, repair, fill and timing of the top
 ci-top-route: ci-top-place
-	$(call ci_lane,top-final TOP_THREADS=$(CI_FLOW_THREADS))
+	$(call ci_lane,top-final TOP_THREADS=$(CI_TOP_THREADS))
 
 # Early sign-off of the top's global route
 ci-top-early: ci-top-place ci-quad-early

@@ -6,7 +6,7 @@ TOP_FUNC_SDC := constraints/cattail_mic.func.sdc
 TOP_SHIFT_SDC := constraints/cattail_mic.shift.sdc
 TOP_CONFIG := signoff/cattail_mic.toml
 TOP_SYNTH_SCRIPT := tools/synth_cattail_mic.tcl
-TOP_THREADS := 8
+TOP_THREADS := 4
 TOP_PLACE_DENSITY ?= 0.60
 TOP_REGIONS ?= reset
 
@@ -34,7 +34,7 @@ TOP_ENV = FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_OUT=$(TOP_OUT) FLOW_HOOKS=$(FLOW_HO
   FLOW_QUAD_INSERTION=$(QUAD_INSERTION) FLOW_MARGINS=flow/cattail_mic/margins.tcl \
   FLOW_NETLIST=$(TOP_OUT)/synth/cattail_mic.v TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) TOP_REGIONS="$(TOP_REGIONS)"
 
-# Every stage of the top runs on eight threads
+# Every stage of the top runs on four threads, as every layout on record was made
 $(TOP_OUT)/%: SYNTH_THREADS := $(TOP_THREADS)
 $(TOP_OUT)/%: PNR_THREADS := $(TOP_THREADS)
 
