@@ -218,3 +218,68 @@ then stood.
      - the spine balanced to the quadrants (``runs/cattail_mic_first_route.rst``),
        the measured insertion in *Cattail-MIC integration notes*, Slot timing,
        and sign-off's clocks check on the top (run ``top-signoff-2``)
+
+Review of the routed design
+---------------------------
+
+A review of the routed and signed-off design, once the RTL was frozen, found
+four more cases. R1 and R2 are design faults that the frozen RTL and bench
+held, R3 and R4 concern the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The link resets asserted asynchronously into logic that takes them as
+       a synchronous reset. ``mic_reset`` cleared the array side's link
+       synchronizer with the AND of both raw resets, so on a fabric reset
+       alone ``array_link_reset_n`` fell at any point of the array clock
+       period, and some of the DMA engine's registers could take it a cycle
+       before others, or go metastable. A DMA word with a half-reset address
+       or write flag could then reach a live quadrant before ``dma_cancel``.
+       ``fabric_link_reset_n`` had the same structure for an array reset.
+     - serious
+     - Each raw reset reaches the other domain only at the first stage of a
+       synchronizer. The link goes down in steps that each side takes on its
+       own clock: the array side holds the engine and the configuration
+       sequence, the fabric side clears its half of the crossings once it
+       sees the engine's link-ready flag fall, and the array side clears its
+       half once it sees that (*Cattail-MIC interface*, Resets). The
+       engine's clearing period grew from 6 to 7 cycles to keep
+       ``dma_cancel`` high for 12.
+     - own check ``own-reset-paths``: 630 paths from a raw reset into the
+       other domain's registers before, none after (``runs/link_reset.rst``);
+       bench runs ``array_reset``, ``fabric_reset``, ``reset_min`` and
+       ``reset_sweep``
+   * - R2
+     - No DMA rate was specified, so mutants that halve or reorder the AXI4
+       data rate survived as "free by the specification", although DMA in
+       idle bank-cycles is a throughput target of the block.
+     - moderate
+     - *Cattail-MIC interface*, AXI4, gives the sustained rates for reads and
+       writes with idle banks and with banks that slots use, derived from the
+       FIFOs and the engine, and the rules within a burst.
+     - bench run ``dma_rate``
+   * - R3
+     - The floorplan sized both cores from the synthesized cell area on every
+       run, so any change of synthesis moved the quadrant's LEF and the whole
+       top, while the outline is one of the specification's limits.
+     - moderate
+     - Both outlines are fixed figures, derived once in *Cattail-MIC
+       specification*, Floorplan, and each floorplan stops on a netlist or a
+       view that does not fit them.
+     - ``runs/fixed_outline.rst`` (floorplans unchanged byte for byte, each
+       stop seen on a bad input)
+   * - R4
+     - CI ran every step one after another and took about 76 minutes on a
+       clean clone against an aim of 30.
+     - minor
+     - ``make ci`` runs ten lanes side by side on shares of 8, 3 and 4
+       threads, with the flows at full size through detailed routing.
+     - CI's own time on the landed commit (README, Continuous integration)

@@ -816,6 +816,60 @@ taken at 2.5 mW at full rate, an estimate from no characterized model, which
 gives 20 mW a quadrant and 80 mW for the block. The logic's power comes from
 the activity of the bench's sustained workload and is recorded in runs/.
 
+The top's straps over the quadrants are sized from the quadrant's measured
+power. The quadrant's own sign-off run (``quad-signoff-6``) gives 60.55 mW at
+TT, so each copy draws 86.5 mA at 0.7 V. The top's sign-off takes that
+current at one point on each of the quadrant's 14 M6 straps, on its vertical
+centre line, 6.2 mA a point. Each point's current runs along its M6 strap to
+the nearest top M7 straps on either side, and up those M7 straps to the
+nearest M8 straps, which carry it to the pins. The drop along M6 grows with
+the M7 pitch, since the point lies up to half a pitch from an M7 strap. The
+drop along M7 grows with the square of the M8 pitch, because both the
+current that one M7 stretch collects and the length it carries it grow with
+that pitch. Sign-off's IR script, run on one routed top with four grids
+(``top-ir-grid-1``), fits drop = 0.34% a micron of M7 pitch plus 0.0027% a
+square micron of M8 pitch within 0.1% at every point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M7 pitch
+     - M8 pitch
+     - Fit
+     - Measured (VDD, ``u_quad0``)
+   * - 10.8 um
+     - 21.6 um
+     - 4.9%
+     - 4.98%
+   * - 5.4 um
+     - 21.6 um
+     - 3.1%
+     - 3.0%
+   * - 5.4 um
+     - 10.8 um
+     - 2.1%
+     - 2.06%
+   * - 2.7 um
+     - 10.8 um
+     - 1.2%
+     - 1.22%
+
+The top's share is 2.0%, and we keep 30% of it for current that the
+workload's activity or a later netlist adds, so the drop at the quadrant is
+held to 1.4%. With M8 at 21.6 um its term alone takes 1.25%, so M8 goes to
+10.8 um (0.31%), which leaves 1.1% for M7 and a pitch of at most 3.2 um. M7
+is set to 2.7 um, half the quadrant's M6 pitch, so that every M6 strap meets
+an M7 strap on each side of the centre line within 1.35 um. The straps
+(0.544 um on M7, 1.6 um on M8) keep the widths that passed the kit's rules.
+
+The finer M7 grid takes 45% of the top's M7 routing resource (2.08 million
+global-route track units down to 1.15 million, ``top-final-6`` against
+``top-final-7``). The router moved about 31 mm of signal wire from M7 to M3
+and M5, the total wire length fell by 0.3%, and global routing still ends
+with no overflow on any layer. The H-tree keeps its M6 and M7 trunk with its
+double-width rule, and its four tap arrivals spread by 3.8 ps at SS against
+4.6 ps before (limit 15 ps).
+
 Threshold voltages
 ------------------
 

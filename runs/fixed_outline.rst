@@ -1,7 +1,7 @@
 Fixed outline
 =============
 
-Runs ``quad-outline-1`` and ``top-outline-1``, the floorplan stage of each level at commit 44282af. They
+Runs ``quad-outline-1`` and ``top-outline-1``, the floorplan stage of each level at commit 3ad4c5e. They
 read the netlists and the quadrant's views built at commit b13cbeb: the quadrant's 27,711 cells, as signed
 off in ``quad-signoff-6``, and the top's 39,052 cells. Only the floorplan stages ran (``make build/mic_quad/floorplan.def``
 and ``make build/cattail_mic/floorplan.def`` with ``PNR_THREADS=3``). Synthesis did not run again, because
