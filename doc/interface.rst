@@ -196,11 +196,102 @@ Bursts of every type are served: FIXED, INCR (up to 256 beats) and WRAP (2,
   at a time, each in the order of acceptance, so responses return in order.
 * Throughput. A DMA word is performed only in a bank-cycle that no slot
   request uses, so the schedule is never delayed. Each quadrant takes one
-  DMA word per cycle.
+  DMA word per cycle. The rates that the port sustains are given under
+  *Sustained rate* below.
 
 An offered read beat or write response (``axi_rvalid`` or ``axi_bvalid``
 high) holds its payload until it is accepted, including across an array
 reset.
+
+Sustained rate
+~~~~~~~~~~~~~~
+
+The AXI4 port moves at most one 16-byte beat a ``fabric_clk`` cycle in each
+direction, so 16 bytes per ns is the ceiling for reads and for writes. The
+array side is faster. The engine takes one beat an ``array_clk`` cycle into
+its intake (22.4 bytes per ns), and reads and writes take turns there when
+both have a beat ready. Each beat goes to the lane of its quadrant, which
+sends one word a cycle to a bank that holds no DMA word. An INCR burst
+sends beats ``2k`` and ``2k+1`` to one quadrant, to its lower and upper four
+banks, and the next pair to the next quadrant.
+
+A bank is free for its next DMA word 7 cycles after the lane sent it a write
+word and 9 cycles after a read word (two registers to the bank, the held
+word, the SRAM access, the result for a read, and the done pulse back to the
+lane). At 16 bytes per ns every bank gets one word every 8 ns, or 11.2
+cycles, so the banks keep up. A bank that slots use in every other cycle
+delays a held word by at most one cycle, and the turnaround stays below 11.2
+cycles. The rates below therefore hold both when the array leaves every bank
+idle and when every bank is idle in at least every other cycle, which is the
+busiest schedule that spreads its 16 accesses a cycle evenly over the 32
+banks. A bank that slots use in every cycle keeps its held DMA word until the
+schedule leaves it idle, and the burst waits with it.
+
+Writes. The fabric side counts a beat in the 8-entry write FIFO from the
+cycle after it is taken until it sees the engine's read pointer move. That is
+at most four ``array_clk`` edges (2.9 ns) for the write pointer to cross and
+the engine to take the beat, and three ``fabric_clk`` edges for the read
+pointer to come back, so the count never reaches 8 while the engine takes a
+beat every cycle. A burst that has the engine to itself is therefore never
+held up. Once its first beat is taken, ``axi_wready`` stays high for each
+following beat of the burst while ``axi_wvalid`` is high. The engine works on
+one write burst at a time and starts the next only when every word of the
+last one is in its SRAM. The beats of the next burst wait in the FIFO, and
+``axi_wready`` falls when it is full. This costs 10 to 13 ns a burst (a
+scratch program with 1- to 64-beat bursts), so a series of ``N``-beat bursts
+moves ``16 N / (N + 14)`` bytes per ns or more.
+
+Reads. The first beat of a burst is offered once its four words are back
+from the banks and have crossed. The next beat of the same quadrant follows
+four ``array_clk`` cycles (2.9 ns) behind it, so ``axi_rvalid`` can fall for
+up to two ``fabric_clk`` cycles after the first beat, or after the second
+when the burst starts on the upper half of a pair. From then on the engine
+returns beats faster than the port takes them and the read FIFO stays ahead,
+so each later beat follows in the next cycle while ``axi_rready`` is high.
+Up to four read bursts are accepted at a time, and the engine takes the next
+read burst as soon as the last beat of the one before has entered its intake,
+so a series of bursts of 8 beats or more keeps the rate of a single burst.
+Shorter bursts are bound by the time from address to last beat, 22 to 28 ns,
+over which four bursts are in flight (about 9.3 bytes per ns for 4-beat
+bursts and 2.9 for 1-beat bursts in the same scratch program).
+
+Reads and writes together. The intake takes a read beat and a write beat in
+turns, so each direction gets at most 11.2 bytes per ns. How close it comes
+depends on the quadrants that the two bursts reach at the same time. When
+their addresses are 0 or 7 beats apart modulo 8 beats (128 bytes), both send
+their pairs to the same lane at once and the read falls to about 6.2 bytes
+per ns. The floors below hold at every offset from 0 to 7 beats.
+
+The rates are taken from the first to the last beat of the direction, plus
+one ``fabric_clk`` cycle, for INCR bursts of full 16-byte beats under a bank
+map of zero, with ``axi_wvalid``, ``axi_bready`` and ``axi_rready`` held high
+and both clocks at their specified periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfers
+     - Write
+     - Read
+     - Rule within a burst
+   * - One 256-beat burst, no other burst in the same or the other direction
+     - 15.5 bytes per ns
+     - 15.5 bytes per ns
+     - Writes: no ``axi_wready`` low after the first beat while
+       ``axi_wvalid`` is high. Reads: at most two cycles in all with
+       ``axi_rvalid`` low and ``axi_rready`` high, and none after the third
+       beat.
+   * - A series of 16-beat bursts in one direction
+     - ``16 N / (N + 14)`` for ``N``-beat bursts, 8.53 for ``N = 16``
+     - 15.0 bytes per ns
+     - Reads as above.
+   * - A 256-beat write and a 96-beat read offered together
+     - 9.5 bytes per ns
+     - 6.0 bytes per ns
+     - None.
+
+The bench run ``test=dma_rate`` checks every row in both bank situations and
+fails below these figures.
 
 AHB-Lite subordinate
 --------------------
