@@ -67,7 +67,8 @@ First review
      - moderate
      - The engine keeps a word queue for each quadrant and fills the queues
        from a window of at least 8 beats.
-     - bench run ``workload``, figure ``dma_bytes_per_ns``
+     - bench run ``workload``, figure ``dma_bytes_per_ns``; bench run
+       ``dma_rate`` against the sustained rates of the interface
    * - 6
      - E4-E5 held fan-out, bank match, a 16-way priority and a 41-bit AND-OR
        ahead of the SRAM's setup, about 626 ps against 517 at SS. Return
@@ -101,7 +102,8 @@ First review
      - The fabric front end counts accepted bursts and beats. After an array
        reset it takes and discards the remaining W beats, returns SLVERR on
        B, and ends each read with SLVERR beats up to RLAST.
-     - bench run ``array_reset``
+     - bench run ``array_reset``, with a write and a read cut in each phase of
+       a transfer
    * - 9
      - After the array reset's release, E1 left reset cycles before the
        quadrants, so a fire in the first cycle was accepted and lost.
@@ -184,7 +186,8 @@ then stood.
        (``dma_cancel``), within a bounded time. The array side reports clear
        only after that.
      - bench run ``fabric_reset`` (a 16-beat write cut after 4 beats, then
-       a write elsewhere)
+       a write elsewhere, and a write and a read cut in each phase of a
+       transfer)
    * - 15
      - Write data accepted before its address was lost in an array reset. The
        front end then waited for beats that never came, and the write port
