@@ -256,11 +256,16 @@ over which four bursts are in flight (about 9.3 bytes per ns for 4-beat
 bursts and 2.9 for 1-beat bursts in the same scratch program).
 
 Reads and writes together. The intake takes a read beat and a write beat in
-turns, so each direction gets at most 11.2 bytes per ns. How close it comes
-depends on the quadrants that the two bursts reach at the same time. When
-their addresses are 0 or 7 beats apart modulo 8 beats (128 bytes), both send
-their pairs to the same lane at once and the read falls to about 6.2 bytes
-per ns. The floors below hold at every offset from 0 to 7 beats.
+turns, so each direction gets at most 11.2 bytes per ns while both stream.
+How close it comes depends on the quadrants that the two bursts reach at the
+same time. At offsets of 2 to 5 beats modulo 8 beats (128 bytes) each gets
+about 10 to 11 bytes per ns. When the addresses are 0 or 7 beats apart, both
+send their pairs to the same lane at once, and each falls to about 6.3 to
+6.7 bytes per ns (two 128-beat bursts in the scratch program). The table's
+case is a 256-beat write beside a 96-beat read: the read is timed while the
+write streams, and the write's figure includes its time alone after the read
+has ended. Its floors hold at every offset from 0 to 7 beats (at least 10.2
+and 6.2 bytes per ns in the scratch program).
 
 The rates are taken from the first to the last beat of the direction, plus
 one ``fabric_clk`` cycle, for INCR bursts of full 16-byte beats under a bank
