@@ -507,6 +507,36 @@ on the SRAM's typical-only model are estimates.
      - not run
      - not read
      - `fixed_outline.rst`_
+   * - mutants-rate
+     - cattail_mic
+     - sign-off lock, design and mutants alone with bench run dma_rate and the DMA phase resets: 28 of 30 over all modules, 20 of 20 in control logic; dma_rate catches the three rate mutants
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - `dma_rate_resets.rst`_
+   * - top-bench-rate
+     - cattail_mic
+     - sign-off lock, design, bench and coverage alone with the ten bench runs: all pass
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - `dma_rate_resets.rst`_
+   * - quad-bench-rate
+     - mic_quad
+     - sign-off lock, design and bench alone with the new reset cases: all pass
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - `dma_rate_resets.rst`_
 
 .. _cattail_mic_first_trial.rst: cattail_mic_first_trial.rst
 .. _cattail_mic_regions.rst: cattail_mic_regions.rst
@@ -517,3 +547,4 @@ on the SRAM's typical-only model are estimates.
 .. _cattail_mic_first_route.rst: cattail_mic_first_route.rst
 .. _closure_pass.rst: closure_pass.rst
 .. _fixed_outline.rst: fixed_outline.rst
+.. _dma_rate_resets.rst: dma_rate_resets.rst
