@@ -1,8 +1,8 @@
 DMA rates and resets in each DMA phase
 ======================================
 
-Runs ``mutants-rate``, ``top-bench-rate`` and ``quad-bench-rate``, and ``make bench``, from commit ba0cdf5
-on. The RTL is the frozen RTL throughout.
+Runs ``mutants-rate``, ``top-bench-rate``, ``quad-bench-rate`` and ``quad-mutants-rate``, and ``make
+bench``, from commit ba0cdf5 on. The RTL is the frozen RTL throughout.
 
 Why three DMA mutants lived
 ---------------------------
@@ -118,4 +118,6 @@ Not checked
 -----------
 
 The link reset weakness that the README lists shows only with the flops' real timing, and every run here
-is a simulation without delays. The quadrant's mutants check was not run again with the new reset cases.
+is a simulation without delays. The quadrant's mutants check (``quad-mutants-rate``) gives 29 of 30 and 18
+of 20 with the new reset cases, the same three survivors as ``quad-mutants-7``. ``dma_rate`` is not among
+the quadrant's bench runs, and gatesim was not run.

@@ -537,6 +537,16 @@ on the SRAM's typical-only model are estimates.
      - not run
      - 
      - `dma_rate_resets.rst`_
+   * - quad-mutants-rate
+     - mic_quad
+     - sign-off lock, design and mutants alone with the DMA phase resets: 29 of 30 over all modules, 18 of 20 in control logic, the same three survivors as quad-mutants-7
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - `dma_rate_resets.rst`_
 
 .. _cattail_mic_first_trial.rst: cattail_mic_first_trial.rst
 .. _cattail_mic_regions.rst: cattail_mic_regions.rst
