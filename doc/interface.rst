@@ -459,11 +459,13 @@ transfer while the logic behind it is in reset.
      - The AXI4 and AHB-Lite front ends are cleared: ``axi_awready``,
        ``axi_wready``, ``axi_bvalid``, ``axi_arready`` and ``axi_rvalid`` are
        low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. Bursts in
-       flight end at the reset: the DMA engine aborts them, drops its queues
-       and collected results and cancels the DMA words held in banks. Words
-       already written stay. Slot traffic and the configuration registers are
-       not affected. An AHB write in flight may or may not have been
-       performed.
+       flight end when the array side takes the reset, on the third or fourth
+       ``array_clk`` edge after the assertion: the DMA engine aborts them,
+       drops its queues and collected results and cancels the DMA words held
+       in banks. Words already written stay, and a word of such a burst that
+       a bank writes before the engine is held may or may not have been
+       written. Slot traffic and the configuration registers are not
+       affected. An AHB write in flight may or may not have been performed.
 
 Either reset also takes the link between the two domains down, in three
 steps that each side takes on its own clock:
@@ -477,7 +479,7 @@ steps that each side takes on its own clock:
    that state as it is, and its front ends, held by their own reset or closed
    by an array reset seen through a synchronizer, move nothing across.
 3. The array side clears its own half when its synchronizer shows that the
-   fabric side has cleared.
+   fabric side has cleared, also while an array reset is still held.
 
 A side therefore never reads the other's pointers or toggles while they are
 being cleared. Once both resets are released and the array side has cleared,
