@@ -20,6 +20,8 @@ def main():
     parser.add_argument("--block-gds", nargs="*", default=[], help="hardened blocks placed in the DEF")
     parser.add_argument("--layers", required=True, help="the kit's KLayout technology file")
     parser.add_argument("--black-box", nargs="*", default=["fakeram7_256x32"])
+    parser.add_argument("--define-black-boxes", action="store_true",
+                        help="write each black box as an empty cell, so that every reference has a definition")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -82,6 +84,12 @@ def main():
     missing = [name for name in empty if name not in args.black_box]
     if missing:
         sys.exit(f"stream: no layout for {len(missing)} masters: {' '.join(missing[:10])}")
+
+    # The reader keeps a master without layout as a ghost cell, which the writer leaves out, so the file would
+    # reference a cell that it never defines.
+    if args.define_black_boxes:
+        for name in empty:
+            layout.cell(name).ghost_cell = False
 
     layout.write(args.out)
     print(f"stream: {top.name}, {len(used)} masters, black boxes {' '.join(empty) or 'none'}, written {args.out}")

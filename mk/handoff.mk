@@ -1,0 +1,155 @@
+# Hand-off views of both levels for chip integration, from the routed databases of the flow and the parasitics of
+# each level's whole sign-off run. Nothing here runs a stage of the flow: the inputs must exist.
+
+HANDOFF_SOURCE ?= $(BUILD)
+HANDOFF_SIGNOFF ?= $(HANDOFF_SOURCE)/signoff
+HANDOFF_OUT ?= $(BUILD)/handoff
+HANDOFF_WORK ?= $(HANDOFF_OUT)/work
+HANDOFF_THREADS ?= 2
+HANDOFF_LEVELS := mic_quad cattail_mic
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_QUADS := u_quad0 u_quad1 u_quad2 u_quad3
+HANDOFF_STUBS := fakeram7_256x32
+HANDOFF_COMMIT := $(shell git rev-parse HEAD 2>/dev/null)$(shell git status --porcelain --untracked-files=no 2>/dev/null | grep -q . && echo '+changes')
+
+# Inputs of each level: the flow's final database and DEF, and the sign-off run's parasitics (CORNER.spef)
+HANDOFF_DB_mic_quad ?= $(HANDOFF_SOURCE)/mic_quad/final.odb
+HANDOFF_DB_cattail_mic ?= $(HANDOFF_SOURCE)/cattail_mic/final.odb
+HANDOFF_DEF_mic_quad ?= $(HANDOFF_SOURCE)/mic_quad/final.def
+HANDOFF_DEF_cattail_mic ?= $(HANDOFF_SOURCE)/cattail_mic/final.def
+HANDOFF_PARASITICS_mic_quad ?= $(HANDOFF_SIGNOFF)/mic_quad/parasitics
+HANDOFF_PARASITICS_cattail_mic ?= $(HANDOFF_SIGNOFF)/cattail_mic/parasitics
+handoff_spef = $(HANDOFF_PARASITICS_$(1))/$(2).spef
+handoff_spefs = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(1),$(corner)))
+HANDOFF_INPUTS_mic_quad = $(HANDOFF_DB_mic_quad) $(HANDOFF_DEF_mic_quad) $(call handoff_spefs,mic_quad)
+HANDOFF_INPUTS_cattail_mic = $(HANDOFF_DB_cattail_mic) $(HANDOFF_DEF_cattail_mic) $(call handoff_spefs,cattail_mic) \
+  $(call handoff_spefs,mic_quad)
+
+# The top links the quadrant's hand-off netlist and LEF, and merges its GDS
+HANDOFF_LEFS_mic_quad = $(KIT_LEFS)
+HANDOFF_LEFS_cattail_mic = $(KIT_LEFS) $(HANDOFF_WORK)/mic_quad/mic_quad.lef
+HANDOFF_NETLISTS_mic_quad = $(HANDOFF_WORK)/mic_quad/mic_quad.v
+HANDOFF_NETLISTS_cattail_mic = $(HANDOFF_WORK)/mic_quad/mic_quad.v $(HANDOFF_WORK)/cattail_mic/cattail_mic.v
+handoff_block_spefs_mic_quad =
+handoff_block_spefs_cattail_mic = $(foreach quad,$(HANDOFF_QUADS),$(quad) $(call handoff_spef,mic_quad,$(1)))
+HANDOFF_BLOCK_GDS_mic_quad =
+HANDOFF_BLOCK_GDS_cattail_mic = $(HANDOFF_WORK)/mic_quad/layout.gds
+HANDOFF_BLOCKS_mic_quad =
+HANDOFF_BLOCKS_cattail_mic = mic_quad
+
+# Port groups whose arcs the models must carry, by mode
+HANDOFF_GROUPS_mic_quad_func := slot_ req_in_ req_out_ bank_ ret_ dma_ cfg_ rst_n
+HANDOFF_GROUPS_mic_quad_shift := scan_
+HANDOFF_GROUPS_cattail_mic_func := slot_ axi_ ahb_
+HANDOFF_GROUPS_cattail_mic_shift := scan_
+lc = $(shell echo $(1) | tr A-Z a-z)
+HANDOFF_KIT_LIB = $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib
+
+HANDOFF_MODELS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(HANDOFF_WORK)/$(level)/model_$(mode)_$(corner).lib)))
+handoff_models_of = $(filter $(HANDOFF_WORK)/$(1)/%,$(HANDOFF_MODELS))
+
+# Level, mode and corner of a model's stem (LEVEL/model_MODE_CORNER)
+handoff_level = $(*D)
+handoff_mode = $(word 2,$(subst _, ,$(*F)))
+handoff_corner = $(word 3,$(subst _, ,$(*F)))
+
+$(HANDOFF_WORK)/%: PNR_THREADS := $(HANDOFF_THREADS)
+
+# Work files that only pattern rules name, kept for the next run and for reading
+.SECONDARY: $(foreach level,$(HANDOFF_LEVELS),$(foreach file,inputs.hash physical_cells.rpt layout.gds liberty.rpt, \
+  $(HANDOFF_WORK)/$(level)/$(file)))
+
+.PHONY: handoff handoff-bad
+
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_OUT)/$(level)/MANIFEST)
+	@for level in $(HANDOFF_LEVELS); do cat $(HANDOFF_WORK)/$$level/liberty.rpt; done
+	@echo "handoff: views of $(HANDOFF_LEVELS) in $(HANDOFF_OUT)"
+
+# Inputs, each of which must exist and hold something
+$(HANDOFF_WORK)/%/inputs.hash: FORCE
+	@for file in $(HANDOFF_INPUTS_$*); do \
+	  [ -s $$file ] || { echo "FAIL handoff: input $$file is missing or empty"; exit 1; }; done
+	$(call content_hash,$(TOOLS_ID) $(HANDOFF_CORNERS) $(HANDOFF_MODES),$(HANDOFF_INPUTS_$*))
+
+$(HANDOFF_WORK)/commit.txt: FORCE
+	@[ -n "$(HANDOFF_COMMIT)" ] || { echo "FAIL handoff: no git commit to name"; exit 1; }
+	@mkdir -p $(@D)
+	@echo '$(HANDOFF_COMMIT)' | cmp -s - $@ || echo '$(HANDOFF_COMMIT)' > $@
+
+# LEF abstract and netlists, from the final database
+$(HANDOFF_WORK)/cattail_mic/physical_cells.rpt: $(HANDOFF_WORK)/mic_quad/physical_cells.rpt
+
+$(HANDOFF_WORK)/%/physical_cells.rpt: $(HANDOFF_WORK)/%/inputs.hash flow/handoff/physical.tcl
+	FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_OUT=$(@D) FLOW_LEFS="$(HANDOFF_LEFS_$*)" FLOW_LIBS= FLOW_LIBS_FAST= FLOW_HOOKS= \
+	  HANDOFF_DB=$(HANDOFF_DB_$*) HANDOFF_TOP=$* \
+	  $(PNR_RUN) $(@D)/physical.log flow/handoff/physical.tcl > /dev/null || { tail -20 $(@D)/physical.log; exit 1; }
+
+# GDS, streamed from the routed DEF with the kit's cells and the quadrant's hand-off GDS, then checked
+$(HANDOFF_WORK)/cattail_mic/layout.gds: $(HANDOFF_WORK)/mic_quad/layout.gds $(HANDOFF_WORK)/mic_quad/physical_cells.rpt
+
+$(HANDOFF_WORK)/%/layout.gds: $(HANDOFF_WORK)/%/inputs.hash scripts/stream_gds.py scripts/check_gds.py
+	$(PYTHON_EXE) scripts/stream_gds.py --def $(HANDOFF_DEF_$*) \
+	  --lef $(KIT_LEFS) $(foreach block,$(HANDOFF_BLOCKS_$*),$(HANDOFF_WORK)/$(block)/$(block).lef) \
+	  --gds $(KIT_GDS) --block-gds $(HANDOFF_BLOCK_GDS_$*) --black-box $(HANDOFF_STUBS) --define-black-boxes \
+	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyt --out $@ > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	python3 scripts/check_gds.py $@ --top $* --def $(HANDOFF_DEF_$*) --stub $(HANDOFF_STUBS) \
+	  --block $(HANDOFF_BLOCKS_$*) --same-as $(HANDOFF_BLOCK_GDS_$*) --summary $(@D)/stubs.txt > $(@D)/gds_check.log \
+	  || { cat $(@D)/gds_check.log; exit 1; }
+	cat $(@D)/gds_check.log
+
+# Timing models, one session for each mode and corner. The SDC loses its set_driving_cell lines, since the model
+# would count an input's driver into every arc from that input.
+$(call handoff_models_of,mic_quad): $(HANDOFF_WORK)/mic_quad/inputs.hash $(HANDOFF_WORK)/mic_quad/physical_cells.rpt
+$(call handoff_models_of,cattail_mic): $(HANDOFF_WORK)/cattail_mic/inputs.hash $(HANDOFF_WORK)/cattail_mic/physical_cells.rpt
+
+$(HANDOFF_MODELS): $(HANDOFF_WORK)/%.lib: flow/handoff/timing_model.tcl
+	grep -v '^set_driving_cell' constraints/$(handoff_level).$(handoff_mode).sdc > $(@:.lib=.sdc)
+	HANDOFF_TOP=$(handoff_level) HANDOFF_MODE=$(handoff_mode) HANDOFF_CORNER=$(handoff_corner) \
+	  HANDOFF_LIBS="$(KIT_LIBS_$(handoff_corner))" HANDOFF_NETLISTS="$(HANDOFF_NETLISTS_$(handoff_level))" \
+	  HANDOFF_BLOCK_SPEFS="$(call handoff_block_spefs_$(handoff_level),$(handoff_corner))" \
+	  HANDOFF_SPEF=$(call handoff_spef,$(handoff_level),$(handoff_corner)) HANDOFF_SDC=$(@:.lib=.sdc) HANDOFF_LIBERTY=$@ \
+	  $(PNR_RUN) $(@:.lib=.log) flow/handoff/timing_model.tcl > /dev/null || { tail -20 $(@:.lib=.log); exit 1; }
+
+# Every corner of each mode at the kit's voltage and temperature, the LEF's ports, and arcs in every group
+handoff_check_liberty = python3 scripts/check_liberty.py --cell $(1) --mode $(2) --lef $(HANDOFF_WORK)/$(1)/$(1).lef \
+  --liberty $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(or $(3),$(HANDOFF_WORK)/$(1))/model_$(2)_$(corner).lib) \
+  --kit $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(call HANDOFF_KIT_LIB,$(corner))) \
+  --group $(HANDOFF_GROUPS_$(1)_$(2)) --report $(4)
+
+$(HANDOFF_WORK)/%/liberty.rpt: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/%/model_$(mode)_$(corner).lib)) \
+    scripts/check_liberty.py
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_check_liberty,$*,$(mode),,$(@D)/liberty_$(mode).rpt) \
+	  > $(@D)/liberty_$(mode).log || { cat $(@D)/liberty_$(mode).log; exit 1; };)
+	cat $(foreach mode,$(HANDOFF_MODES),$(@D)/liberty_$(mode).rpt) > $@
+
+# The views, each behind a header that names the commit and its sources, and the manifest.
+# $(1): format, $(2): what the view is, $(3): generated file, $(4): view, $(5): sources, the database first
+handoff_stamp = python3 scripts/handoff_stamp.py $(3) $(4) --format $(1) --commit $(HANDOFF_COMMIT) --view "$(2)" --source $(5)
+
+$(HANDOFF_OUT)/%/MANIFEST: $(HANDOFF_WORK)/commit.txt $(HANDOFF_WORK)/%/inputs.hash $(HANDOFF_WORK)/%/physical_cells.rpt \
+    $(HANDOFF_WORK)/%/layout.gds $(HANDOFF_WORK)/%/liberty.rpt scripts/handoff_stamp.py scripts/handoff_manifest.py
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(HANDOFF_WORK)/$*/layout.gds $(@D)/$*.gds
+	$(call handoff_stamp,lef,LEF abstract of $*: signal and supply pins and obstructions on every used layer, \
+	  $(HANDOFF_WORK)/$*/$*.lef,$(@D)/$*.lef,$(HANDOFF_DB_$*))
+	$(call handoff_stamp,verilog,routed gate netlist of $* WITHOUT the physical-only cells (fill tap decap), \
+	  $(HANDOFF_WORK)/$*/$*.v,$(@D)/$*.v,$(HANDOFF_DB_$*))
+	$(call handoff_stamp,verilog,routed gate netlist of $* WITH the physical-only cells (fill tap decap), \
+	  $(HANDOFF_WORK)/$*/$*.physical.v,$(@D)/$*.physical.v,$(HANDOFF_DB_$*))
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	  $(call handoff_stamp,liberty,timing model of $* in $(mode) mode at $(corner), \
+	    $(HANDOFF_WORK)/$*/model_$(mode)_$(corner).lib,$(@D)/$*_$(mode)_$(call lc,$(corner)).lib, \
+	    $(HANDOFF_DB_$*) $(call handoff_spef,$*,$(corner)) $(if $(HANDOFF_BLOCKS_$*),$(call handoff_spef,mic_quad,$(corner))) \
+	    constraints/$*.$(mode).sdc) --note "Constraints read without their set_driving_cell lines." &&)) true
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(call handoff_spef,$*,$(corner)) $(@D)/$*_$(call lc,$(corner)).spef &&) true
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_stamp,sdc,constraints of $* in $(mode) mode as handed over, \
+	  constraints/$*.$(mode).sdc,$(@D)/$*.$(mode).sdc,constraints/$*.$(mode).sdc) &&) true
+	python3 scripts/handoff_manifest.py --folder $(@D) --level $* --commit $(HANDOFF_COMMIT) \
+	  --database $(HANDOFF_DB_$*) --def $(HANDOFF_DEF_$*) --block-gds $(HANDOFF_BLOCK_GDS_$*) \
+	  --netlists $(notdir $(HANDOFF_NETLISTS_$*)) \
+	  --spef $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(call handoff_spef,$*,$(corner))) \
+	  $(if $(HANDOFF_BLOCKS_$*),--block-spef $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(call handoff_spef,mic_quad,$(corner)))) \
+	  --sdc $(foreach mode,$(HANDOFF_MODES),$(mode)=constraints/$*.$(mode).sdc) \
+	  --stubs $(HANDOFF_WORK)/$*/stubs.txt --physical-cells $(HANDOFF_WORK)/$*/physical_cells.rpt
