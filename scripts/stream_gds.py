@@ -67,6 +67,10 @@ def main():
         if not target.is_empty():
             sys.exit(f"stream: {source.name} already has a layout")
         layout.read(gds, skip)
+        # The reader itself fills a placeholder that the DEF left as a ghost cell. Copying into it as well
+        # placed every shape and instance of the block twice.
+        if not target.is_empty():
+            continue
         for index in block.layer_indexes():
             target.shapes(layout.layer(block.get_info(index))).insert(source.shapes(index))
         for instance in source.each_inst():
