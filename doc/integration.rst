@@ -206,9 +206,122 @@ Shift runs at 250 MHz on both clocks, through 19 chains numbered as in
 *Cattail-MIC interface, Scan*. In functional mode the chip holds ``scan_en``
 low. SRAMs and synchronizer flops are not in any chain.
 
-Hand-off views
---------------
+Views
+-----
 
-The build writes, for the block and for the quadrant, the GDS, LEF, Liberty
-at each corner, the netlist, the SPEF and the SDC. Until the design is signed
-off, the README says so, and the views come from the best routed database.
+``make handoff`` writes the views of the block and of the quadrant into
+``build/handoff/cattail_mic/`` and ``build/handoff/mic_quad/``. They come from
+each level's final database and routed DEF (``build/LEVEL/final.odb`` and
+``final.def``) and from the parasitics of the level's whole sign-off run
+(``build/signoff/LEVEL/parasitics``). No stage of the flow runs, so these
+inputs must exist, and ``HANDOFF_SOURCE`` points the target at another build
+folder. The design is not signed off yet (see the README), so the views come
+from the best routed databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - For
+   * - GDS
+     - ``LEVEL.gds``
+     - Chip assembly. The routed DEF streamed with the kit's cells. The
+       block's file holds the quadrant's own GDS once, placed four times.
+   * - LEF abstract
+     - ``LEVEL.lef``
+     - The chip's floorplan and routing: signal pins, the VDD and VSS pins
+       (M8 on the block, M6 on the quadrant) and an obstruction over the
+       whole outline on every layer that the level uses.
+   * - Liberty
+     - ``LEVEL_MODE_CORNER.lib``, for ``func`` and ``shift`` at ``ss``,
+       ``tt`` and ``ff``
+     - Chip timing with the level as one cell. Arcs count from the clock
+       port, so they include the clock tree inside.
+   * - Netlist
+     - ``LEVEL.v``
+     - Simulation, equivalence and chip timing with the SPEF. It leaves out
+       the physical-only cells (tap, fill, decap).
+   * - Netlist with physical-only cells
+     - ``LEVEL.physical.v``
+     - LVS and power connection at the chip.
+   * - SPEF
+     - ``LEVEL_CORNER.spef``
+     - Chip timing with ``LEVEL.v``. The block's files hold the top's nets
+       only, and each quadrant instance reads the quadrant's files under its
+       own path.
+   * - SDC
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - The block's constraints of each mode, as sign-off reads them.
+   * - Manifest
+     - ``MANIFEST``
+     - Every file with its sha256, purpose and source, and the notes below
+       that apply to the level.
+
+Every text view begins with comment lines that name the commit, the database
+or file that it came from and that file's sha256. GDS and SPEF have no such
+lines, so ``MANIFEST`` carries their sources.
+
+Each timing model is written in a session of its own, one mode and one
+corner, because with several corners loaded the fast model takes the slow
+clock-to-output. The model is written from the SDC without its
+``set_driving_cell`` lines, since the driver would otherwise be counted into
+every arc from that input. The block's model links the quadrant's netlist under
+each of the four instances with the quadrant's SPEF, so the arcs of the block's
+ports run through the quadrants as routed. To read a slot arc against the
+budgets of *Slot timing*, note that the model counts from the edge at the
+``array_clk`` pin, while the array's flops are clocked the block's mean
+insertion later.
+
+``make handoff`` fails when an input is missing or empty, or when one of
+these checks fails. When a level's inputs change, its old views are removed
+first, so a failed run leaves none of them behind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Check
+   * - GDS
+     - One top cell. Every referenced cell and every master of the DEF is
+       defined exactly once, and no cell is empty but ``fakeram7_256x32``.
+       The quadrant and each cell that it shares with the block are the same
+       in the block's file as in the quadrant's.
+   * - Liberty
+     - A file for every corner of each mode, named for it, at the kit's
+       voltage and temperature of that corner. One cell, whose pins are
+       exactly the LEF's signal pins. Timing arcs in every port group of the
+       mode.
+   * - All
+     - Every view is present and not empty, the folder holds nothing else,
+       and each SPEF equals the sign-off run's file.
+
+The port groups are ``slot_``, ``axi_`` and ``ahb_`` for the block and
+``slot_``, ``req_in_``, ``req_out_``, ``bank_``, ``ret_``, ``dma_``,
+``cfg_`` and ``rst_n`` for the quadrant in functional mode, and ``scan_`` at
+both levels in the shift mode. ``build/handoff/work/LEVEL/liberty.rpt``
+counts the arcs of each group. ``make handoff-bad`` runs each check on a
+broken copy (a GDS without a cell or with a cell twice, a model without the
+``axi_`` pins or of the wrong corner, a missing corner, an empty view, a
+folder without its GDS, a build folder without inputs) and fails unless
+every one of them fails.
+
+Note the following before using the views:
+
+* ``fakeram7_256x32`` is an abstract stub in the kit with no layout, so its
+  cell in both GDS files is empty. The chip's GDS needs the memory's layout
+  in its place.
+* The kit gives the SRAM a typical view only. The models' SRAM arcs use it at
+  every corner with the SDC's 10% derate, so they are estimates.
+* ASAP7 has one set of extraction rules, so the three SPEF files of a level
+  are the same and the corners differ only in the cells.
+* The SDCs source sign-off's helper (``/opt/signoff/sdc.tcl``) for
+  ``at_mean_arrival``. A chip flow without it must give the port delays a
+  reference of its own.
+* Both modes hold ``scan_en`` constant, so no model has an arc on it.
+* The model writer leaves out path exceptions with ``-to`` or ``-through``
+  (the bounds between the clocks and the false paths to ``scan_out``), so the
+  models can be tighter than the SDC there.
+* Reading the quadrant's SPEF under an instance, the timer sums several
+  entries for a few of its nets, as it does in the flat timing of
+  *Cattail-MIC own sign-off checks*.

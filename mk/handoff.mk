@@ -58,7 +58,7 @@ handoff_corner = $(word 3,$(subst _, ,$(*F)))
 $(HANDOFF_WORK)/%: PNR_THREADS := $(HANDOFF_THREADS)
 
 # Work files that only pattern rules name, kept for the next run and for reading
-.SECONDARY: $(foreach level,$(HANDOFF_LEVELS),$(foreach file,inputs.hash physical_cells.rpt layout.gds liberty.rpt, \
+.SECONDARY: $(foreach level,$(HANDOFF_LEVELS),$(foreach file,inputs.hash physical_cells.rpt layout.gds gds_check.log liberty.rpt, \
   $(HANDOFF_WORK)/$(level)/$(file)))
 
 .PHONY: handoff handoff-bad
@@ -72,6 +72,7 @@ $(HANDOFF_WORK)/%/inputs.hash: FORCE
 	@for file in $(HANDOFF_INPUTS_$*); do \
 	  [ -s $$file ] || { echo "FAIL handoff: input $$file is missing or empty"; exit 1; }; done
 	$(call content_hash,$(TOOLS_ID) $(HANDOFF_CORNERS) $(HANDOFF_MODES),$(HANDOFF_INPUTS_$*))
+	@if [ $@ -nt $(HANDOFF_OUT)/$*/MANIFEST ]; then rm -rf $(HANDOFF_OUT)/$*; fi
 
 $(HANDOFF_WORK)/commit.txt: FORCE
 	@[ -n "$(HANDOFF_COMMIT)" ] || { echo "FAIL handoff: no git commit to name"; exit 1; }
@@ -87,17 +88,18 @@ $(HANDOFF_WORK)/%/physical_cells.rpt: $(HANDOFF_WORK)/%/inputs.hash flow/handoff
 	  $(PNR_RUN) $(@D)/physical.log flow/handoff/physical.tcl > /dev/null || { tail -20 $(@D)/physical.log; exit 1; }
 
 # GDS, streamed from the routed DEF with the kit's cells and the quadrant's hand-off GDS, then checked
-$(HANDOFF_WORK)/cattail_mic/layout.gds: $(HANDOFF_WORK)/mic_quad/layout.gds $(HANDOFF_WORK)/mic_quad/physical_cells.rpt
+$(HANDOFF_WORK)/cattail_mic/layout.gds: $(HANDOFF_WORK)/mic_quad/gds_check.log $(HANDOFF_WORK)/mic_quad/physical_cells.rpt
 
-$(HANDOFF_WORK)/%/layout.gds: $(HANDOFF_WORK)/%/inputs.hash scripts/stream_gds.py scripts/check_gds.py
+$(HANDOFF_WORK)/%/layout.gds: $(HANDOFF_WORK)/%/inputs.hash scripts/stream_gds.py
 	$(PYTHON_EXE) scripts/stream_gds.py --def $(HANDOFF_DEF_$*) \
 	  --lef $(KIT_LEFS) $(foreach block,$(HANDOFF_BLOCKS_$*),$(HANDOFF_WORK)/$(block)/$(block).lef) \
 	  --gds $(KIT_GDS) --block-gds $(HANDOFF_BLOCK_GDS_$*) --black-box $(HANDOFF_STUBS) --define-black-boxes \
 	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyt --out $@ > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
-	python3 scripts/check_gds.py $@ --top $* --def $(HANDOFF_DEF_$*) --stub $(HANDOFF_STUBS) \
-	  --block $(HANDOFF_BLOCKS_$*) --same-as $(HANDOFF_BLOCK_GDS_$*) --summary $(@D)/stubs.txt > $(@D)/gds_check.log \
-	  || { cat $(@D)/gds_check.log; exit 1; }
-	cat $(@D)/gds_check.log
+
+$(HANDOFF_WORK)/%/gds_check.log: $(HANDOFF_WORK)/%/layout.gds scripts/check_gds.py
+	python3 scripts/check_gds.py $< --top $* --def $(HANDOFF_DEF_$*) --stub $(HANDOFF_STUBS) \
+	  --block $(HANDOFF_BLOCKS_$*) --same-as $(HANDOFF_BLOCK_GDS_$*) --summary $(@D)/stubs.txt > $@ || { cat $@; exit 1; }
+	cat $@
 
 # Timing models, one session for each mode and corner. The SDC loses its set_driving_cell lines, since the model
 # would count an input's driver into every arc from that input.
@@ -129,7 +131,7 @@ $(HANDOFF_WORK)/%/liberty.rpt: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,
 handoff_stamp = python3 scripts/handoff_stamp.py $(3) $(4) --format $(1) --commit $(HANDOFF_COMMIT) --view "$(2)" --source $(5)
 
 $(HANDOFF_OUT)/%/MANIFEST: $(HANDOFF_WORK)/commit.txt $(HANDOFF_WORK)/%/inputs.hash $(HANDOFF_WORK)/%/physical_cells.rpt \
-    $(HANDOFF_WORK)/%/layout.gds $(HANDOFF_WORK)/%/liberty.rpt scripts/handoff_stamp.py scripts/handoff_manifest.py
+    $(HANDOFF_WORK)/%/gds_check.log $(HANDOFF_WORK)/%/liberty.rpt scripts/handoff_stamp.py scripts/handoff_manifest.py
 	rm -rf $(@D) && mkdir -p $(@D)
 	cp $(HANDOFF_WORK)/$*/layout.gds $(@D)/$*.gds
 	$(call handoff_stamp,lef,LEF abstract of $*: signal and supply pins and obstructions on every used layer, \
@@ -147,9 +149,56 @@ $(HANDOFF_OUT)/%/MANIFEST: $(HANDOFF_WORK)/commit.txt $(HANDOFF_WORK)/%/inputs.h
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_stamp,sdc,constraints of $* in $(mode) mode as handed over, \
 	  constraints/$*.$(mode).sdc,$(@D)/$*.$(mode).sdc,constraints/$*.$(mode).sdc) &&) true
 	python3 scripts/handoff_manifest.py --folder $(@D) --level $* --commit $(HANDOFF_COMMIT) \
-	  --database $(HANDOFF_DB_$*) --def $(HANDOFF_DEF_$*) --block-gds $(HANDOFF_BLOCK_GDS_$*) \
+	  --database $(HANDOFF_DB_$*) --def $(HANDOFF_DEF_$*) \
+	  --block-gds $(foreach block,$(HANDOFF_BLOCKS_$*),$(HANDOFF_OUT)/$(block)/$(block).gds) \
 	  --netlists $(notdir $(HANDOFF_NETLISTS_$*)) \
 	  --spef $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(call handoff_spef,$*,$(corner))) \
 	  $(if $(HANDOFF_BLOCKS_$*),--block-spef $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(call handoff_spef,mic_quad,$(corner)))) \
 	  --sdc $(foreach mode,$(HANDOFF_MODES),$(mode)=constraints/$*.$(mode).sdc) \
 	  --stubs $(HANDOFF_WORK)/$*/stubs.txt --physical-cells $(HANDOFF_WORK)/$*/physical_cells.rpt
+
+# The checks on bad copies of the views, in a scratch folder: each must fail with the fault it was given.
+# $(1): command, $(2): log, $(3): pattern of the expected failure line
+HANDOFF_BAD ?= $(BUILD)/handoff-bad
+
+define handoff_expect_failure
+	@code=0; $(1) > $(2) 2>&1 || code=$$?; grep -E 'FAIL' $(2) | head -5; \
+	if [ $$code -eq 0 ]; then echo "expected a failure, got exit 0"; exit 1; fi; \
+	grep -Eq '$(3)' $(2) || { echo "no line matching '$(3)'"; exit 1; }; \
+	echo "failed as it should (exit $$code)"
+endef
+
+handoff-bad: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_OUT)/$(level)/MANIFEST)
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	python3 scripts/handoff_bad.py drop-cell $(HANDOFF_OUT)/mic_quad/mic_quad.gds $(HANDOFF_BAD)/missing.gds TAPCELL_ASAP7_75t_R
+	$(call handoff_expect_failure,python3 scripts/check_gds.py $(HANDOFF_BAD)/missing.gds --top mic_quad \
+	  --def $(HANDOFF_DEF_mic_quad) --stub $(HANDOFF_STUBS),$(HANDOFF_BAD)/missing.log,^FAIL gds: 1 referenced cells not defined: TAPCELL_ASAP7_75t_R)
+	python3 scripts/handoff_bad.py double-cell $(HANDOFF_OUT)/mic_quad/mic_quad.gds $(HANDOFF_BAD)/double.gds TAPCELL_ASAP7_75t_R
+	$(call handoff_expect_failure,python3 scripts/check_gds.py $(HANDOFF_BAD)/double.gds --top mic_quad \
+	  --stub $(HANDOFF_STUBS),$(HANDOFF_BAD)/double.log,^FAIL gds: 1 cells defined more than once: TAPCELL_ASAP7_75t_R)
+	$(call handoff_expect_failure,python3 scripts/check_gds.py $(HANDOFF_OUT)/mic_quad/mic_quad.gds --top mic_quad \
+	  --stub,$(HANDOFF_BAD)/stub.log,^FAIL gds: 1 empty cells: fakeram7_256x32)
+	python3 scripts/handoff_bad.py drop-pins $(HANDOFF_WORK)/cattail_mic/model_func_SS.lib $(HANDOFF_BAD)/model_func_SS.lib axi_
+	cp $(HANDOFF_WORK)/cattail_mic/model_func_TT.lib $(HANDOFF_WORK)/cattail_mic/model_func_FF.lib $(HANDOFF_BAD)
+	$(call handoff_expect_failure,$(call handoff_check_liberty,cattail_mic,func,$(HANDOFF_BAD),$(HANDOFF_BAD)/no_axi.rpt), \
+	  $(HANDOFF_BAD)/no_axi.log,^FAIL liberty: SS .*port group axi_ has no timing arcs)
+	cp $(HANDOFF_WORK)/cattail_mic/model_func_TT.lib $(HANDOFF_BAD)/model_func_FF.lib
+	cp $(HANDOFF_WORK)/cattail_mic/model_func_SS.lib $(HANDOFF_BAD)
+	$(call handoff_expect_failure,$(call handoff_check_liberty,cattail_mic,func,$(HANDOFF_BAD),$(HANDOFF_BAD)/no_ff.rpt), \
+	  $(HANDOFF_BAD)/no_ff.log,^FAIL liberty: FF .*nom_voltage 0.7)
+	rm $(HANDOFF_BAD)/model_func_FF.lib
+	$(call handoff_expect_failure,$(call handoff_check_liberty,cattail_mic,func,$(HANDOFF_BAD),$(HANDOFF_BAD)/no_file.rpt), \
+	  $(HANDOFF_BAD)/no_file.log,^FAIL liberty: FF .*No such file)
+	touch $(HANDOFF_BAD)/empty.lef
+	$(call handoff_expect_failure,$(call handoff_stamp,lef,empty abstract,$(HANDOFF_BAD)/empty.lef,$(HANDOFF_BAD)/stamped.lef, \
+	  $(HANDOFF_DB_mic_quad)),$(HANDOFF_BAD)/empty.log,^FAIL handoff: empty view)
+	mkdir -p $(HANDOFF_BAD)/views && cp $(HANDOFF_OUT)/mic_quad/mic_quad.*sdc $(HANDOFF_BAD)/views
+	$(call handoff_expect_failure,python3 scripts/handoff_manifest.py --folder $(HANDOFF_BAD)/views --level mic_quad \
+	  --commit $(HANDOFF_COMMIT) --database $(HANDOFF_DB_mic_quad) --def $(HANDOFF_DEF_mic_quad) --netlists mic_quad.v \
+	  --spef $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(call handoff_spef,mic_quad,$(corner))) \
+	  --sdc $(foreach mode,$(HANDOFF_MODES),$(mode)=constraints/mic_quad.$(mode).sdc) \
+	  --stubs $(HANDOFF_WORK)/mic_quad/stubs.txt --physical-cells $(HANDOFF_WORK)/mic_quad/physical_cells.rpt, \
+	  $(HANDOFF_BAD)/manifest.log,^FAIL handoff: view mic_quad.gds missing)
+	$(call handoff_expect_failure,$(MAKE) --no-print-directory handoff HANDOFF_SOURCE=$(HANDOFF_BAD)/no_build \
+	  HANDOFF_OUT=$(HANDOFF_BAD)/out,$(HANDOFF_BAD)/no_build.log,^FAIL handoff: input .*final.odb is missing)
+	@echo "handoff-bad: every check failed on its bad input"
