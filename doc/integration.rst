@@ -322,6 +322,8 @@ Note the following before using the views:
 * The model writer leaves out path exceptions with ``-to`` or ``-through``
   (the bounds between the clocks and the false paths to ``scan_out``), so the
   models can be tighter than the SDC there.
-* Reading the quadrant's SPEF under an instance, the timer sums several
-  entries for a few of its nets, as it does in the flat timing of
-  *Cattail-MIC own sign-off checks*.
+* Reading the quadrant's SPEF under an instance, the timer warns that it
+  sums several entries for some of its nets, as it does in the flat timing
+  of *Cattail-MIC own sign-off checks*. In the SPEF these are a node's
+  ground and coupling capacitances, which the timer counts to ground in any
+  case.

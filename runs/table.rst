@@ -547,6 +547,16 @@ on the SRAM's typical-only model are estimates.
      - not run
      - 
      - `dma_rate_resets.rst`_
+   * - handoff-1
+     - both
+     - hand-off views of quad-final-19 and of the top that top-signoff-8 read, with their runs' parasitics
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - `handoff_first.rst`_
 
 .. _cattail_mic_first_trial.rst: cattail_mic_first_trial.rst
 .. _cattail_mic_regions.rst: cattail_mic_regions.rst
@@ -558,3 +568,4 @@ on the SRAM's typical-only model are estimates.
 .. _closure_pass.rst: closure_pass.rst
 .. _fixed_outline.rst: fixed_outline.rst
 .. _dma_rate_resets.rst: dma_rate_resets.rst
+.. _handoff_first.rst: handoff_first.rst
