@@ -292,6 +292,11 @@ first, so a failed run leaves none of them behind.
        voltage and temperature of that corner. One cell, whose pins are
        exactly the LEF's signal pins. Timing arcs in every port group of the
        mode.
+   * - Read back
+     - The layout tool reads every model of the level, and links the netlist
+       with its physical-only cells against the kit's LEF and, at the block,
+       the quadrant's hand-off LEF, so every master and every connected pin
+       exists.
    * - All
      - Every view is present and not empty, the folder holds nothing else,
        and each SPEF equals the sign-off run's file.
@@ -303,8 +308,8 @@ both levels in the shift mode. ``build/handoff/work/LEVEL/liberty.rpt``
 counts the arcs of each group. ``make handoff-bad`` runs each check on a
 broken copy (a GDS without a cell or with a cell twice, a model without the
 ``axi_`` pins or of the wrong corner, a missing corner, an empty view, a
-folder without its GDS, a build folder without inputs) and fails unless
-every one of them fails.
+netlist with an unknown cell, a folder without its GDS, a build folder
+without inputs) and fails unless every one of them fails.
 
 Note the following before using the views:
 

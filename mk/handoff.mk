@@ -55,7 +55,7 @@ handoff_level = $(*D)
 handoff_mode = $(word 2,$(subst _, ,$(*F)))
 handoff_corner = $(word 3,$(subst _, ,$(*F)))
 
-$(HANDOFF_WORK)/%: PNR_THREADS := $(HANDOFF_THREADS)
+$(HANDOFF_WORK)/% $(HANDOFF_OUT)/%: PNR_THREADS := $(HANDOFF_THREADS)
 
 # Work files that only pattern rules name, kept for the next run and for reading
 .SECONDARY: $(foreach level,$(HANDOFF_LEVELS),$(foreach file,inputs.hash physical_cells.rpt layout.gds gds_check.log liberty.rpt, \
@@ -126,12 +126,20 @@ $(HANDOFF_WORK)/%/liberty.rpt: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,
 	  > $(@D)/liberty_$(mode).log || { cat $(@D)/liberty_$(mode).log; exit 1; };)
 	cat $(foreach mode,$(HANDOFF_MODES),$(@D)/liberty_$(mode).rpt) > $@
 
-# The views, each behind a header that names the commit and its sources, and the manifest.
+# The views, each behind a header that names the commit and its sources, read back as the chip reads them, and
+# the manifest.
 # $(1): format, $(2): what the view is, $(3): generated file, $(4): view, $(5): sources, the database first
+# $(1): level, $(2): netlist with the physical-only cells, $(3): log
+handoff_read_back = HANDOFF_TOP=$(1) HANDOFF_NETLIST=$(2) \
+  HANDOFF_MODELS="$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(1)/$(1)_$(mode)_$(call lc,$(corner)).lib))" \
+  HANDOFF_LEFS="$(KIT_LEFS) $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(HANDOFF_OUT)/$(block)/$(block).lef)" \
+  $(PNR_RUN) $(3) flow/handoff/read_back.tcl
+
 handoff_stamp = python3 scripts/handoff_stamp.py $(3) $(4) --format $(1) --commit $(HANDOFF_COMMIT) --view "$(2)" --source $(5)
 
 $(HANDOFF_OUT)/%/MANIFEST: $(HANDOFF_WORK)/commit.txt $(HANDOFF_WORK)/%/inputs.hash $(HANDOFF_WORK)/%/physical_cells.rpt \
-    $(HANDOFF_WORK)/%/gds_check.log $(HANDOFF_WORK)/%/liberty.rpt scripts/handoff_stamp.py scripts/handoff_manifest.py
+    $(HANDOFF_WORK)/%/gds_check.log $(HANDOFF_WORK)/%/liberty.rpt scripts/handoff_stamp.py scripts/handoff_manifest.py \
+    flow/handoff/read_back.tcl
 	rm -rf $(@D) && mkdir -p $(@D)
 	cp $(HANDOFF_WORK)/$*/layout.gds $(@D)/$*.gds
 	$(call handoff_stamp,lef,LEF abstract of $*: signal and supply pins and obstructions on every used layer, \
@@ -148,6 +156,9 @@ $(HANDOFF_OUT)/%/MANIFEST: $(HANDOFF_WORK)/commit.txt $(HANDOFF_WORK)/%/inputs.h
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(call handoff_spef,$*,$(corner)) $(@D)/$*_$(call lc,$(corner)).spef &&) true
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_stamp,sdc,constraints of $* in $(mode) mode as handed over, \
 	  constraints/$*.$(mode).sdc,$(@D)/$*.$(mode).sdc,constraints/$*.$(mode).sdc) &&) true
+	$(call handoff_read_back,$*,$(@D)/$*.physical.v,$(HANDOFF_WORK)/$*/read_back.log) > /dev/null \
+	  || { tail -20 $(HANDOFF_WORK)/$*/read_back.log; exit 1; }
+	tail -1 $(HANDOFF_WORK)/$*/read_back.log
 	python3 scripts/handoff_manifest.py --folder $(@D) --level $* --commit $(HANDOFF_COMMIT) \
 	  --database $(HANDOFF_DB_$*) --def $(HANDOFF_DEF_$*) \
 	  --block-gds $(foreach block,$(HANDOFF_BLOCKS_$*),$(HANDOFF_OUT)/$(block)/$(block).gds) \
@@ -168,6 +179,7 @@ define handoff_expect_failure
 	echo "failed as it should (exit $$code)"
 endef
 
+handoff-bad: PNR_THREADS := $(HANDOFF_THREADS)
 handoff-bad: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_OUT)/$(level)/MANIFEST)
 	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
 	python3 scripts/handoff_bad.py drop-cell $(HANDOFF_OUT)/mic_quad/mic_quad.gds $(HANDOFF_BAD)/missing.gds TAPCELL_ASAP7_75t_R
@@ -199,6 +211,9 @@ handoff-bad: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_OUT)/$(level)/MANIFEST)
 	  --sdc $(foreach mode,$(HANDOFF_MODES),$(mode)=constraints/mic_quad.$(mode).sdc) \
 	  --stubs $(HANDOFF_WORK)/mic_quad/stubs.txt --physical-cells $(HANDOFF_WORK)/mic_quad/physical_cells.rpt, \
 	  $(HANDOFF_BAD)/manifest.log,^FAIL handoff: view mic_quad.gds missing)
+	sed '0,/TAPCELL_ASAP7_75t_R /s//TAPCELL_ASAP7_75t_X /' $(HANDOFF_OUT)/mic_quad/mic_quad.physical.v > $(HANDOFF_BAD)/unknown.v
+	$(call handoff_expect_failure,$(call handoff_read_back,mic_quad,$(HANDOFF_BAD)/unknown.v,$(HANDOFF_BAD)/read_back.log), \
+	  $(HANDOFF_BAD)/unknown.log,TAPCELL_ASAP7_75t_X)
 	$(call handoff_expect_failure,$(MAKE) --no-print-directory handoff HANDOFF_SOURCE=$(HANDOFF_BAD)/no_build \
 	  HANDOFF_OUT=$(HANDOFF_BAD)/out,$(HANDOFF_BAD)/no_build.log,^FAIL handoff: input .*final.odb is missing)
 	@echo "handoff-bad: every check failed on its bad input"
