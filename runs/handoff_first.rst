@@ -81,6 +81,16 @@ The quadrant's models carry arcs on every pin of ``slot_``, ``req_in_``, ``req_o
 ``dma_`` and ``rst_n``, and on 66 of the 85 ``cfg_`` pins. ``cfg_addr[1:0]`` and the upper bits of
 ``cfg_wdata`` have none.
 
+Run ``handoff-2`` at commit 0a30b58 added the read-back of the stamped views and wrote the same views again,
+with the new commit in their headers, in 38 s, since only the stamping and the read-back ran:
+
+::
+
+  handoff: mic_quad read back, 6 models, 291293 instances linked
+  handoff: cattail_mic read back, 6 models, 1468319 instances linked
+
+``make handoff-bad`` then saw all eleven of its broken copies fail, in 73 s.
+
 On 2 threads the quadrant's views took 2 min 17 s. At the top, each model took 61 to 75 s and at most
 1.5 GB, the GDS stream 4 min 42 s and its check 63 s.
 
@@ -88,6 +98,4 @@ Not checked
 -----------
 
 The hand-off GDS was not taken through DRC or LVS, since sign-off reads the flow's GDS. The models' arcs were
-not compared with the flat timing of ``own-timing`` nor read against the port budgets. The models were read
-back once in the open timer, which took all twelve files and linked both netlists, but no make target does
-that. Why ``ahb_htrans[0]`` and the ``cfg_`` bits have no arcs was not traced in the netlist.
+not compared with the flat timing of ``own-timing`` nor read against the port budgets. Why ``ahb_htrans[0]`` and the ``cfg_`` bits have no arcs was not traced in the netlist.
