@@ -89,7 +89,7 @@ with the new commit in their headers, in 38 s, since only the stamping and the r
   handoff: mic_quad read back, 6 models, 291293 instances linked
   handoff: cattail_mic read back, 6 models, 1468319 instances linked
 
-``make handoff-bad`` then saw all eleven of its broken copies fail, in 73 s.
+``make handoff-bad`` then saw all ten of its broken copies fail, in 73 s.
 
 On 2 threads the quadrant's views took 2 min 17 s. At the top, each model took 61 to 75 s and at most
 1.5 GB, the GDS stream 4 min 42 s and its check 63 s.
