@@ -320,7 +320,7 @@ Note the following before using the views:
   every corner with the SDC's 10% derate, so they are estimates.
 * ASAP7 has one set of extraction rules, so the three SPEF files of a level
   are the same and the corners differ only in the cells.
-* The SDCs source sign-off's helper (``/opt/signoff/sdc.tcl``) for
+* The SDCs source sign-off's file ``/opt/signoff/sdc.tcl`` for
   ``at_mean_arrival``. A chip flow without it must give the port delays a
   reference of its own.
 * Both modes hold ``scan_en`` constant, so no model has an arc on it.

@@ -43,7 +43,8 @@ HANDOFF_GROUPS_mic_quad_func := slot_ req_in_ req_out_ bank_ ret_ dma_ cfg_ rst_
 HANDOFF_GROUPS_mic_quad_shift := scan_
 HANDOFF_GROUPS_cattail_mic_func := slot_ axi_ ahb_
 HANDOFF_GROUPS_cattail_mic_shift := scan_
-lc = $(shell echo $(1) | tr A-Z a-z)
+lowercase = $(shell echo $(1) | tr A-Z a-z)
+# A kit library of each corner, whose voltage and temperature the models must match
 HANDOFF_KIT_LIB = $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib
 
 HANDOFF_MODELS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
@@ -131,7 +132,7 @@ $(HANDOFF_WORK)/%/liberty.rpt: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,
 # $(1): format, $(2): what the view is, $(3): generated file, $(4): view, $(5): sources, the database first
 # $(1): level, $(2): netlist with the physical-only cells, $(3): log
 handoff_read_back = HANDOFF_TOP=$(1) HANDOFF_NETLIST=$(2) \
-  HANDOFF_MODELS="$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(1)/$(1)_$(mode)_$(call lc,$(corner)).lib))" \
+  HANDOFF_MODELS="$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(1)/$(1)_$(mode)_$(call lowercase,$(corner)).lib))" \
   HANDOFF_LEFS="$(KIT_LEFS) $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(HANDOFF_OUT)/$(block)/$(block).lef)" \
   $(PNR_RUN) $(3) flow/handoff/read_back.tcl
 
@@ -150,10 +151,10 @@ $(HANDOFF_OUT)/%/MANIFEST: $(HANDOFF_WORK)/commit.txt $(HANDOFF_WORK)/%/inputs.h
 	  $(HANDOFF_WORK)/$*/$*.physical.v,$(@D)/$*.physical.v,$(HANDOFF_DB_$*))
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
 	  $(call handoff_stamp,liberty,timing model of $* in $(mode) mode at $(corner), \
-	    $(HANDOFF_WORK)/$*/model_$(mode)_$(corner).lib,$(@D)/$*_$(mode)_$(call lc,$(corner)).lib, \
+	    $(HANDOFF_WORK)/$*/model_$(mode)_$(corner).lib,$(@D)/$*_$(mode)_$(call lowercase,$(corner)).lib, \
 	    $(HANDOFF_DB_$*) $(call handoff_spef,$*,$(corner)) $(if $(HANDOFF_BLOCKS_$*),$(call handoff_spef,mic_quad,$(corner))) \
 	    constraints/$*.$(mode).sdc) --note "Constraints read without their set_driving_cell lines." &&)) true
-	$(foreach corner,$(HANDOFF_CORNERS),cp $(call handoff_spef,$*,$(corner)) $(@D)/$*_$(call lc,$(corner)).spef &&) true
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(call handoff_spef,$*,$(corner)) $(@D)/$*_$(call lowercase,$(corner)).spef &&) true
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_stamp,sdc,constraints of $* in $(mode) mode as handed over, \
 	  constraints/$*.$(mode).sdc,$(@D)/$*.$(mode).sdc,constraints/$*.$(mode).sdc) &&) true
 	$(call handoff_read_back,$*,$(@D)/$*.physical.v,$(HANDOFF_WORK)/$*/read_back.log) > /dev/null \
