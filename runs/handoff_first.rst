@@ -98,4 +98,8 @@ Not checked
 -----------
 
 The hand-off GDS was not taken through DRC or LVS, since sign-off reads the flow's GDS. The models' arcs were
-not compared with the flat timing of ``own-timing`` nor read against the port budgets. Why ``ahb_htrans[0]`` and the ``cfg_`` bits have no arcs was not traced in the netlist.
+not compared with the flat timing of ``own-timing`` nor read against the port budgets. The block's model at
+SS gives ``array_clk`` a clock tree path of 292.6 ps (minimum) to 437.3 ps (maximum), rising at the smallest
+input slew, where the flat timing of ``own-clock`` clocks the registers between 428.0 and 467.9 ps. The
+minimum was not traced. It may come from sinks that ``own-clock`` leaves out (SRAMs, clock gates) or from the
+early derate, and a chip team that balances its tree to the model should read it with that in mind. Why ``ahb_htrans[0]`` and the ``cfg_`` bits have no arcs was not traced in the netlist.
