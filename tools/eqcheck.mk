@@ -4,6 +4,7 @@ EQ_OUT ?= $(BUILD)/eqcheck
 EQ_THREADS := 4
 EQ_QUAD := $(EQ_OUT)/quad
 EQ_TOP := $(EQ_OUT)/top
+EQ_TOP_LAYOUT := $(EQ_OUT)/top_layout
 comma := ,
 
 # The levels' make files come after this one, so their names in prerequisites wait for the second expansion.
@@ -73,9 +74,14 @@ eqcheck-quad-fault: $(EQ_QUAD)/job.yaml $(EQ_QUAD)/in/ref.v $(EQ_QUAD)/in/net.v 
 	$(call eqcheck_plant_fault,$(EQ_QUAD),$(EQ_OUT)/quad_fault)
 	$(call eqcheck_run,$(EQ_OUT)/quad_fault,mic_quad with an inverter made a buffer,1)
 
-# Top: the routed layout with the four quadrants as boxes, scan as at the quadrant
-eqcheck-top: $(EQ_TOP)/job.yaml $(EQ_TOP)/in/ref.v $(EQ_TOP)/in/net.v
-	$(call eqcheck_run,$(EQ_TOP),cattail_mic,0)
+# Top, in two steps with the four quadrants as boxes and scan as at the quadrant: the RTL against the
+# synthesized netlist, then that netlist against the routed layout. The direct comparison of the RTL with the
+# routed layout found no relation between the registers within its budget once the link's reset handshake
+# was in the RTL (exit 2 at 600 and 1,500 s), while each step passes in under a minute.
+eqcheck-top: $(EQ_TOP)/job.yaml $(EQ_TOP)/in/ref.v $(EQ_TOP)/in/net.v $(EQ_TOP_LAYOUT)/job.yaml $(EQ_TOP_LAYOUT)/in/synth.v \
+  $(EQ_TOP_LAYOUT)/in/net.v
+	$(call eqcheck_run,$(EQ_TOP),cattail_mic RTL against synthesis,0)
+	$(call eqcheck_run,$(EQ_TOP_LAYOUT),cattail_mic synthesis against layout,0)
 
 $(EQ_TOP)/job.yaml: tools/eqcheck_cattail_mic.yaml tools/eqcheck.mk
 	mkdir -p $(@D)
@@ -87,9 +93,25 @@ $(EQ_TOP)/in/ref.v: $$(TOP_RTL) $$(TOP_DESIGN) tools/eqcheck.mk
 	  --findings $(@D)/ref.findings -o $@ $(abspath $(TOP_RTL)) > $(EQ_TOP)/ref.log 2>&1 \
 	  || { tail -20 $(EQ_TOP)/ref.log; exit 1; }
 
-$(EQ_TOP)/in/net.v: $$(TOP_OUT)/final.def tools/eqcheck.mk
+# The synthesized netlist with its scan outputs as plain wires
+$(EQ_TOP)/in/net.v: $$(TOP_OUT)/synth/cattail_mic.v tools/eqcheck.mk
+	mkdir -p $(@D)
+	sed -e 's/^\( *scan_en, scan_in\), scan_out);$$/\1);/' -e 's/^ *output \(\[[0-9]*:0\]\) scan_out;$$/  wire \1 scan_out;/' $< > $@
+	grep -q '^ *wire \[[0-9]*:0\] scan_out;$$' $@ && ! grep -q 'scan_out);$$' $@
+
+$(EQ_TOP_LAYOUT)/job.yaml: $(EQ_TOP)/job.yaml
+	mkdir -p $(@D)
+	sed "s#\['in/ref.v', 'in/ref.v.boxes'\]#['in/synth.v', 'in/ref.v.boxes']#" $< > $@
+	grep -q "in/synth.v" $@
+
+$(EQ_TOP_LAYOUT)/in/synth.v: $(EQ_TOP)/in/net.v $(EQ_TOP)/in/ref.v
+	mkdir -p $(@D)
+	cp $< $@
+	cp $(EQ_TOP)/in/ref.v.boxes $(@D)/ref.v.boxes
+
+$(EQ_TOP_LAYOUT)/in/net.v: $$(TOP_OUT)/final.def tools/eqcheck.mk
 	$(call eqcheck_netlist,$(TOP_OUT)/final.odb,$@)
 
-eqcheck-top-fault: $(EQ_TOP)/job.yaml $(EQ_TOP)/in/ref.v $(EQ_TOP)/in/net.v
-	$(call eqcheck_plant_fault,$(EQ_TOP),$(EQ_OUT)/top_fault)
-	$(call eqcheck_run,$(EQ_OUT)/top_fault,cattail_mic with an inverter made a buffer,1)
+eqcheck-top-fault: $(EQ_TOP_LAYOUT)/job.yaml $(EQ_TOP_LAYOUT)/in/synth.v $(EQ_TOP_LAYOUT)/in/net.v
+	$(call eqcheck_plant_fault,$(EQ_TOP_LAYOUT),$(EQ_OUT)/top_fault)
+	$(call eqcheck_run,$(EQ_OUT)/top_fault,cattail_mic layout with an inverter made a buffer,1)
