@@ -868,7 +868,10 @@ global-route track units down to 1.15 million, ``top-final-6`` against
 and M5, the total wire length fell by 0.3%, and global routing still ends
 with no overflow on any layer. The H-tree keeps its M6 and M7 trunk with its
 double-width rule, and its four tap arrivals spread by 3.8 ps at SS against
-4.6 ps before (limit 15 ps).
+4.6 ps before (limit 15 ps). On the netlist with the link-reset change the
+global router took one branch partly down to M4, and the global route stage
+now evens out the two pairs of taps by the size of their buffers
+(``top-final-9``: 0.3 ps on the routed layout).
 
 Threshold voltages
 ------------------
