@@ -131,10 +131,11 @@ $(QUAD_VIEW_FILES) &: $(QUAD_OUT)/final.def flow/mic_quad/abstract.tcl
 	$(QUAD_ENV) FLOW_LIBS_FAST= FLOW_LIBS="$(KIT_LIBS_FF)" FLOW_CORNER=ff $(PNR_RUN) $(QUAD_OUT)/abstract_ff.log flow/mic_quad/abstract.tcl > /dev/null \
 	  || { tail -20 $(QUAD_OUT)/abstract_ff.log; exit 1; }
 
-# Picture of the routed quadrant, by the open viewer
-$(QUAD_OUT)/final.png: $(QUAD_OUT)/final.def flow/common/image.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(KIT_LEFS)" FLOW_DEF=$< FLOW_IMAGE=$@ openroad -no_splash -exit flow/common/image.tcl > $(QUAD_OUT)/image.log 2>&1 \
+# Picture of the routed quadrant for the run records: the SRAMs and the spine-edge pins over the wires
+$(QUAD_OUT)/final.png: $(QUAD_OUT)/final.def scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py quad --def $< --lef $(KIT_LEFS) --out $@ > $(QUAD_OUT)/image.log 2>&1 \
 	  || { tail -20 $(QUAD_OUT)/image.log; exit 1; }
+	cat $(QUAD_OUT)/image.log
 
 # Floorplan and scan targets on the placed layout
 quad-check: $(QUAD_OUT)/place.def

@@ -143,10 +143,11 @@ top-htree-report: $(TOP_OUT)/groute.def
 	  || { tail -20 $(TOP_OUT)/taps.log; exit 1; }
 	cat $(TOP_OUT)/taps.rpt
 
-# Picture of the routed top, by the open viewer
-$(TOP_OUT)/final.png: $(TOP_OUT)/final.def flow/common/image.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(TOP_LEFS)" FLOW_DEF=$< FLOW_IMAGE=$@ openroad -no_splash -exit flow/common/image.tcl > $(TOP_OUT)/image.log 2>&1 \
+# Picture of the routed top for the README: quadrants, spine, column and channels, with the H-tree over them
+$(TOP_OUT)/final.png: $(TOP_OUT)/final.def scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py top --def $< --lef $(TOP_LEFS) --out $@ > $(TOP_OUT)/image.log 2>&1 \
 	  || { tail -20 $(TOP_OUT)/image.log; exit 1; }
+	cat $(TOP_OUT)/image.log
 
 # Constraints and taps against the specification's limits, before routing
 top-early: $(TOP_OUT)/groute.def
