@@ -169,3 +169,7 @@ on that register would close it. The hold misses have about 14 ps of setup slack
 costs at SS. Neither was tried in this pass; both stand in ``signoff/pending`` as ``mic_quad:slack``.
 
 .. image:: mic_quad_final.png
+
+The picture is the quadrant's final layout from the clean build of commit 6d3dd0e, drawn by ``make
+quad-image``: the eight SRAMs over the routed wires, and the 1,882 pins of the spine edge coloured by name
+group with each group's span below.
