@@ -448,7 +448,7 @@ def top_picture(args):
                   spine_colours[1], plate=spine_plate)
     picture.label("H-tree", spine.left + 0.5 * spine.width(), 0.5 * (trunk_y + spine.bottom), text_pixels, red,
                   plate=spine_plate)
-    column_x = max(column.center().x, die.left - margin + 0.5 * picture.label_width("column", text_pixels) + 4 * pixel)
+    column_x = max(column.center().x, die.left - margin + 0.5 * picture.label_width("column", text_pixels) + 8 * pixel)
     picture.label("column", column_x, die.top + 0.5 * label_row, text_pixels, column_colours[1])
     for box, y in zip(channels, (die.top + 0.5 * label_row, die.bottom - 0.5 * label_row)):
         picture.label("channel", box.center().x, y, text_pixels, channel_colours[1])
