@@ -73,6 +73,9 @@ In ``top-final-4`` the router left no marker after the repair on the routed data
 
 .. image:: cattail_mic_final.png
 
+The picture is the top's final layout from the clean build of commit 6d3dd0e, drawn by ``make top-image``,
+and not ``top-final-4``.
+
 Whole sign-off
 --------------
 
