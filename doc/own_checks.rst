@@ -113,6 +113,44 @@ share at the pins is held to 2.0%. The quadrant's own figure alone is sign-off's
 A missing report, an ``ir`` check that was not run, an unread header or row, or a voltage outside 0 to the
 supply stops the check with exit 2. ``VSS`` counts as ground, every other net as supply.
 
+Slack by quadrant port group
+----------------------------
+
+``make port-groups`` reports the worst slack at each quadrant port group on both levels for the table in
+*Cattail-MIC specification*, Quadrant port budgets. It is a report and judges no slack.
+``flow/signoff/port_groups.tcl`` runs in the layout tool on 2 threads, one session for each level, mode and
+corner, and takes setup at SS and hold at FF. The functional mode times every group but the chains, which
+are timed in the shift mode, so eight sessions take about 40 s in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Database and SPEF
+     - Libraries
+     - Paths of a group
+   * - quadrant
+     - ``PORT_QUAD_DB``, ``PORT_QUAD_SPEF``: ``build/mic_quad/final.odb`` and ``final.spef``
+     - the kit's at the corner
+     - from its input ports, to its output ports
+   * - top
+     - ``PORT_TOP_DB``, ``PORT_TOP_SPEF``: ``build/cattail_mic/final.odb`` and ``final.spef``
+     - the kit's and the quadrant's model (``mic_quad.lib`` at SS, ``mic_quad_ff.lib`` at FF)
+     - to the copies' input pins, through their output pins
+
+Each session reads the level's SDC of the mode as sign-off reads it, without the flow's margins and with
+``scan_en`` held by the mode. It reads the SDC again once the SPEF is in, so that ``at_mean_arrival`` picks
+its register from the extracted arrivals. ``scripts/port_groups.py`` then puts the eight reports into one
+table in ``build/own/port_groups/port_groups.txt``, and each group's worst path is written to
+``LEVEL_MODE_CORNER.paths.rpt`` beside it.
+
+A group that matches no pin and a missing database, SPEF or SDC stop the session. The reader stops with
+exit 2 on a missing or cut report, a line it cannot read, a loaded net without parasitics, a top whose pins
+of a group are not four times the quadrant's ports, and a group with no timed path. ``PORT_UNTIMED`` names
+the one group and direction that is known to have none: ``scan_in`` at the top, because the quadrant's
+models are written from its functional SDC, which cuts the chains, and so hold no check at ``scan_in``.
+Should such a group gain a path, the reader stops as well.
+
 Seen to fail
 ------------
 
@@ -144,6 +182,11 @@ check exits 1 and prints the expected ``FAIL`` line.
        quadrant 0.62% of its own
      - ``FAIL u_quad2 VDD`` for the top's share and for the sum (3.02%); the runs in
        ``tests/cases/own_ir/good`` pass
+   * - ``port-groups-bad``
+     - a group ``spare`` of the ports ``spare_*``; a SPEF that does not exist; the quadrant's SS report with
+       its first group line cut after ``negative``
+     - the session stops on ``port groups: spare matches no pin`` and ``port groups: no file`` (exit 1);
+       the reader stops on ``unread line`` (exit 2)
 
 ``own-ir`` also fails today on the real locations, since no whole run has written a report yet. Missing
 netlists, SPEFs, DEFs and databases stop the other targets in the same way.

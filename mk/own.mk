@@ -68,12 +68,12 @@ own-bad:
 	if [ -n "$$failed" ]; then echo "own-bad: not seen to fail:$$failed"; exit 1; fi; \
 	echo "own-bad: every check failed on its bad input"
 
-# A bad-input target passes only where its check exits 1 and names the failure it was given.
-# $(1): check command, $(2): log, $(3): pattern of the expected failure line
+# A bad-input target passes only where its check exits 1 (or the code given) and names the failure it was given.
+# $(1): check command, $(2): log, $(3): pattern of the expected failure line, $(4): exit code, if not 1
 define own_expect_failure
 	@mkdir -p $(dir $(2))
 	@code=0; $(1) > $(2) 2>&1 || code=$$?; cat $(2); \
-	if [ $$code -ne 1 ]; then echo "expected exit 1, got $$code"; exit 1; fi; \
+	if [ $$code -ne $(or $(4),1) ]; then echo "expected exit $(or $(4),1), got $$code"; exit 1; fi; \
 	grep -Eq '$(3)' $(2) || { echo "no line matching '$(3)'"; exit 1; }; \
 	echo "failed as it should"
 endef
@@ -223,3 +223,65 @@ own-reset-paths-bad: PNR_THREADS := $(OWN_THREADS)
 own-reset-paths-bad:
 	$(call own_reset_paths,tests/cases/reset_paths/fault.v,reset_fault,$(OWN_OUT)/bad/reset_paths.log,$(OWN_OUT)/bad/reset_paths.rpt)
 	$(call own_expect_failure,python3 scripts/own_reset_paths.py $(OWN_OUT)/bad/reset_paths.rpt,$(OWN_OUT)/bad/reset_paths.out,^FAIL reset paths: 3 paths)
+
+# Slack by quadrant port group: the quadrant's ports in its own timing and the copies' pins in the top's, each
+# level on its final database with the SPEF of its flow, setup at SS and hold at FF
+PORT_GROUPS_OUT ?= $(OWN_OUT)/port_groups
+PORT_QUAD_DB ?= $(BUILD)/mic_quad/final.odb
+PORT_QUAD_SPEF ?= $(BUILD)/mic_quad/final.spef
+PORT_TOP_DB ?= $(BUILD)/cattail_mic/final.odb
+PORT_TOP_SPEF ?= $(BUILD)/cattail_mic/final.spef
+PORT_THREADS := 2
+PORT_CORNERS := SS FF
+PORT_CHECK_SS := setup
+PORT_CHECK_FF := hold
+PORT_MODEL_SS = $(QUAD_VIEWS)/mic_quad.lib
+PORT_MODEL_FF = $(QUAD_VIEWS)/mic_quad_ff.lib
+
+# Group names and port patterns. The chains carry data in shift alone, so they are timed in that mode.
+PORT_GROUPS_func := slot {slot_*} req_out {req_out_*} req_in {req_in_*} bank {bank_*} ret {ret_*} dma {dma_*} \
+  cfg {cfg_*} rst {rst_n}
+PORT_GROUPS_shift := scan {scan_in* scan_out*}
+
+# The quadrant's model has no check at scan_in, since its SDC cuts the chains, so no path ends there at the top.
+PORT_UNTIMED := top:scan:input
+
+PORT_REPORTS := $(foreach level,quad top,$(foreach mode,$(OWN_MODES),$(foreach corner,$(PORT_CORNERS), \
+  $(PORT_GROUPS_OUT)/$(level)_$(mode)_$(corner).rpt)))
+
+$(PORT_GROUPS_OUT)/inputs.hash: FORCE
+	$(call content_hash,$(TOOLS_ID) $(OWN_QUADS) $(PORT_GROUPS_func) $(PORT_GROUPS_shift), \
+	  $(PORT_QUAD_DB) $(PORT_QUAD_SPEF) $(PORT_TOP_DB) $(PORT_TOP_SPEF) $(QUAD_VIEWS)/mic_quad.lef \
+	  $(PORT_MODEL_SS) $(PORT_MODEL_FF) flow/signoff/port_groups.tcl \
+	  $(QUAD_FUNC_SDC) $(QUAD_SHIFT_SDC) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC))
+
+# One session: $(1) level (quad or top), $(2) mode, $(3) corner, $(4) groups, $(5) report, $(6) log, $(7) SPEF
+port_level_env = $(if $(filter top,$(1)), \
+  FLOW_LEFS="$(TOP_LEFS)" FLOW_LIBS="$(KIT_LIBS_$(3)) $(PORT_MODEL_$(3))" OWN_QUADS="$(OWN_QUADS)" \
+    OWN_DB=$(PORT_TOP_DB) OWN_SDC=constraints/cattail_mic.$(2).sdc, \
+  FLOW_LEFS="$(KIT_LEFS)" FLOW_LIBS="$(KIT_LIBS_$(3))" OWN_QUADS= \
+    OWN_DB=$(PORT_QUAD_DB) OWN_SDC=constraints/mic_quad.$(2).sdc)
+port_groups_session = ( mkdir -p $(dir $(5)) && FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_LIBS_FAST= FLOW_HOOKS= \
+  FLOW_OUT=$(dir $(5)) $(call port_level_env,$(1),$(2),$(3)) OWN_SPEF=$(7) OWN_LEVEL=$(1) OWN_MODE=$(2) \
+  OWN_CORNER=$(3) OWN_CHECK=$(PORT_CHECK_$(3)) OWN_GROUPS="$(4)" OWN_REPORT=$(5) \
+  $(PNR_RUN) $(6) flow/signoff/port_groups.tcl > /dev/null || { tail -20 $(6); exit 1; } )
+port_spef = $(if $(filter top,$(1)),$(PORT_TOP_SPEF),$(PORT_QUAD_SPEF))
+port_word = $(word $(1),$(subst _, ,$*))
+
+$(PORT_GROUPS_OUT)/%.rpt: PNR_THREADS := $(PORT_THREADS)
+$(PORT_GROUPS_OUT)/%.rpt: $(PORT_GROUPS_OUT)/inputs.hash
+	$(call port_groups_session,$(call port_word,1),$(call port_word,2),$(call port_word,3), \
+	  $(PORT_GROUPS_$(call port_word,2)),$@.tmp,$(@:.rpt=.log),$(call port_spef,$(call port_word,1)))
+	mv $@.tmp $@
+
+.PHONY: port-groups port-groups-bad
+port-groups: $(PORT_REPORTS)
+	python3 scripts/port_groups.py --untimed $(PORT_UNTIMED) $^ | tee $(PORT_GROUPS_OUT)/port_groups.txt
+
+# A group that matches no port, a missing SPEF, and a report with a group line cut short
+port-groups-bad: PNR_THREADS := $(PORT_THREADS)
+port-groups-bad: $(PORT_GROUPS_OUT)/quad_func_SS.rpt
+	$(call own_expect_failure,$(call port_groups_session,quad,func,SS,spare {spare_*},$(PORT_GROUPS_OUT)/bad/group.rpt,$(PORT_GROUPS_OUT)/bad/group.log,$(PORT_QUAD_SPEF)),$(PORT_GROUPS_OUT)/bad/group.out,port groups: spare matches no pin)
+	$(call own_expect_failure,$(call port_groups_session,quad,func,SS,$(PORT_GROUPS_func),$(PORT_GROUPS_OUT)/bad/spef.rpt,$(PORT_GROUPS_OUT)/bad/spef.log,$(PORT_GROUPS_OUT)/bad/missing.spef),$(PORT_GROUPS_OUT)/bad/spef.out,port groups: no file .*missing.spef)
+	sed -E '0,/^group /s/ worst_ps .*//' $< > $(PORT_GROUPS_OUT)/bad/cut.rpt
+	$(call own_expect_failure,python3 scripts/port_groups.py $(PORT_GROUPS_OUT)/bad/cut.rpt,$(PORT_GROUPS_OUT)/bad/cut.out,unread line: group slot input,2)
