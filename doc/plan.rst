@@ -580,6 +580,132 @@ quadrant's ``req_out_`` guarantees. In functional mode
 ``scan_en`` is held low, and the scan ports keep the figures of the shift
 mode.
 
+Run ``port-groups-1`` measured these budgets on the layouts of
+``clean-signoff-1``, the clean build of commit 6d3dd0e (``make port-groups``).
+On the quadrant side the quadrant is timed alone with its own SDC, on its final
+database and the SPEF of its flow's final stage, and a group's figure is its
+worst path from the group's input ports or to its output ports. On the top
+side the top's final database is timed with its SPEF, its SDC and the
+quadrant's timing models, as the top's flow reads them, and a group's figure
+is its worst path that ends at an input pin of a copy (``u_quad0`` to
+``u_quad3``) or passes through an output pin. Setup is taken at SS and hold at
+FF, each corner in a session of its own. Both SDCs are read as sign-off reads
+them, so the flow's margins on the top's slot ports are left out. The chains
+are timed in the shift mode and every other group in the functional mode.
+
+The quadrant's timing model holds the part of each path that lies inside the
+copy, so the top's figure is the slack of the whole path from register to
+register. The
+quadrant's figure is taken against the budget above. The top's figure less
+the quadrant's is therefore about what the spine left of its share, for
+example 74 ps for ``ret_rdata`` at SS. It is only about that, because the
+worst path need not be the same on both sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Direction
+     - Quadrant setup at SS (ps)
+     - Quadrant hold at FF (ps)
+     - Top setup at SS (ps)
+     - Top hold at FF (ps)
+   * - ``slot_fire``, ``slot_stream``, ``slot_wdata``
+     - in
+     - +8.4
+     - +13.5
+     - +77.5
+     - +76.0
+   * - ``slot_rvalid``, ``slot_rdata``
+     - out
+     - +3.3
+     - +20.7
+     - +63.2
+     - +46.1
+   * - ``req_out_*``
+     - out
+     - +3.5
+     - +17.1
+     - +37.5
+     - +47.7
+   * - ``req_in_*``
+     - in
+     - +3.1
+     - +7.0
+     - +37.5
+     - +47.7
+   * - ``bank_rdata``, ``bank_tag``
+     - out
+     - +4.3
+     - +14.3
+     - +60.9
+     - +70.0
+   * - ``ret_rdata``
+     - in
+     - +0.1
+     - +6.9
+     - +74.2
+     - +55.6
+   * - ``dma_`` inputs
+     - in
+     - +8.2
+     - +18.4
+     - +138.5
+     - +77.2
+   * - ``dma_`` outputs
+     - out
+     - +14.7
+     - +20.1
+     - +129.3
+     - +48.8
+   * - ``cfg_`` inputs
+     - in
+     - +11.6
+     - +18.5
+     - +122.9
+     - +64.8
+   * - ``cfg_rdata``, ``cfg_conflict``
+     - out
+     - +22.6
+     - +23.4
+     - +28.7
+     - +64.1
+   * - ``rst_n``
+     - in
+     - +5.8
+     - +33.2
+     - +124.4
+     - +86.9
+   * - ``scan_in`` (shift mode)
+     - in
+     - +2,756.1
+     - +19.5
+     - not timed
+     - not timed
+   * - ``scan_out`` (shift mode)
+     - out
+     - +2,782.9
+     - +6.6
+     - +2,855.0
+     - +189.1
+
+Every figure is positive. The quadrant's tightest is
+``ret_rdata`` at +0.09 ps (``ret_rdata[95]`` into
+``g_slot[2].u_slot.rdata[17]``). The top's tightest is the configuration
+read from ``u_quad3/cfg_rdata[14]`` to ``u_ahb.u_config.response_rdata[14]``
+(+28.7 ps), which is also the worst setup path of the top's flow on this
+layout. Both ends of a ``req_`` path are quadrant pins, so the two ``req_``
+rows share their paths at the top. The worst runs from
+``u_quad2/req_out_wdata[16]`` to ``u_quad1/req_in_wdata[272]`` at SS, and at
+FF from ``u_quad0/req_out_bank[9]`` back to the same copy's
+``req_in_bank[9]``.
+
+The copies' ``scan_in`` pins were not timed at the top. The quadrant's models
+are written from its functional SDC, which cuts the chains, so they hold no
+check at ``scan_in`` and no path can end there. Timing them would need a model
+of the shift mode. The quadrant's side of ``scan_in`` and both sides of
+``scan_out`` were timed.
+
 Clocks
 ------
 

@@ -557,6 +557,16 @@ on the SRAM's typical-only model are estimates.
      - not run
      - not read
      - `handoff_first.rst`_
+   * - port-groups-1
+     - both
+     - report of slack by quadrant port group, on the layouts of clean-signoff-1 (the clean build of commit 6d3dd0e)
+     - quadrant +0.1, top +28.7 (port group paths only)
+     - 0
+     - quadrant +6.6, top +46.1 (port group paths only)
+     - not read
+     - not run
+     - not read
+     - *Cattail-MIC specification*, Quadrant port budgets
 
 .. _cattail_mic_first_trial.rst: cattail_mic_first_trial.rst
 .. _cattail_mic_regions.rst: cattail_mic_regions.rst
