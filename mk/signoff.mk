@@ -3,15 +3,19 @@
 
 SIGNOFF_JOBS ?= 4
 
+# The release bars, for a release run with nothing open
+SIGNOFF_RELEASE ?=
+SIGNOFF_FLAGS := --record $(if $(SIGNOFF_RELEASE),--release)
+
 .PHONY: signoff signoff-quad signoff-top
 
 signoff-quad:
 	$(MAKE) quad-final quad-gds quad-abstract
-	signoff run $(QUAD_CONFIG) -j $(SIGNOFF_JOBS) --record
+	signoff run $(QUAD_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top:
 	$(MAKE) top-final top-gds
-	signoff run $(TOP_CONFIG) -j $(SIGNOFF_JOBS) --record
+	signoff run $(TOP_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff:
 	@failed=""; for step in signoff-quad signoff-top own-checks scan-check reset-x-check; do \
