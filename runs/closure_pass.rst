@@ -336,7 +336,7 @@ out of about 1,370 mm of M7 track. The worst point still follows the quadrant's 
 variant with the finer pitch depends least on where the straps fall against that line.
 
 The finest variant through the flow (``top-final-7``, ``top-signoff-6``)
------------------------------------------------------------------------
+------------------------------------------------------------------------
 
 The last variant was taken through the top's flow in a separate checkout, with these two lines of
 ``flow/cattail_mic/pdn.tcl`` changed and nothing else. The change is not in this commit's flow, because the

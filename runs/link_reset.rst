@@ -121,7 +121,8 @@ Result
      - pass
      - pass, 36,779 flops, longest chain 4,438 (``top-final-8`` and ``top-final-9``)
 
-The whole sign-off of the changed design is run ``top-signoff-9`` on ``top-final-9``, recorded in
-``closure_pass.rst``. Runs ``top-signoff-7`` (frozen RTL, finer grid) and ``top-signoff-8``
-(``top-final-8``) were stopped once the RTL under them had changed, after 11 and 12 checks had passed and
-none had failed.
+The whole sign-off of the changed design is run ``clean-signoff-1`` (``clean_signoff.rst``), from a fresh
+clone with an empty build folder: both levels end in SIGNOFF PASS, and its top layout is ``top-final-9``
+byte for byte. Runs ``top-signoff-7`` (frozen RTL, finer grid) and ``top-signoff-8`` (``top-final-8``) were
+stopped once the RTL under them had changed, after 11 and 12 checks had passed and none had failed.
+``top-signoff-9`` (``top-final-9``) had passed 13 checks when the machine it ran on was shut down.

@@ -189,7 +189,7 @@ on the SRAM's typical-only model are estimates.
      - `quad_first_route.rst`_
    * - quad-final-10
      - mic_quad
-     - final, hold timed from scan_in, shift minimum on req_in_
+     - final, hold timed from scan_in, shift minimum on ``req_in_``
      - -5.2
      - -33.9
      - -2.2
@@ -259,7 +259,7 @@ on the SRAM's typical-only model are estimates.
      - `closure_pass.rst`_
    * - quad-final-12
      - mic_quad
-     - final; req_out_ minimum -15 ps
+     - final; ``req_out_`` minimum -15 ps
      - -2.8
      - -4.2
      - +1.4
@@ -349,7 +349,7 @@ on the SRAM's typical-only model are estimates.
      - `closure_pass.rst`_
    * - quad-signoff-5
      - mic_quad
-     - whole sign-off on quad-final-19: 26 checks pass, sdc fails on the configuration's old req_ budgets
+     - whole sign-off on quad-final-19: 26 checks pass, sdc fails on the configuration's old ``req_`` budgets
      - +5.6
      - 0
      - +5.3
@@ -567,6 +567,126 @@ on the SRAM's typical-only model are estimates.
      - not run
      - not read
      - *Cattail-MIC specification*, Quadrant port budgets
+   * - reset-paths-1
+     - cattail_mic
+     - own check of raw reset paths on top-final-7's routed netlist (frozen RTL): 630 paths from a raw reset into the other domain's registers (510 and 120)
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - `link_reset.rst`_
+   * - top-final-8
+     - cattail_mic
+     - final, first form of the link-reset change (4 threads); equivalence of its routed netlist ended without an answer
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - `link_reset.rst`_
+   * - top-final-9
+     - cattail_mic
+     - final, link-reset change as it stands (4 threads); taps 0.3 ps with the west pair's buffers at BUFx16f
+     - +28.7
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 9319.2
+     - `link_reset.rst`_
+   * - reset-paths-2
+     - cattail_mic
+     - own check of raw reset paths on the routed netlists of top-final-8 and top-final-9: 0 paths
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - `link_reset.rst`_
+   * - tests-9
+     - cattail_mic
+     - bench (10 runs with dma_rate and the reset cases in every DMA phase), DMA and AHB unit benches (30 reset runs), four-state reset check: all pass
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - `link_reset.rst`_
+   * - eqcheck-top-9
+     - cattail_mic
+     - equivalence of top-final-9 in two steps, RTL against synthesized netlist (5,052 points, 10 s) and that against the routed netlist (27,130 points, 9 s): pass; a planted fault found
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - `link_reset.rst`_
+   * - top-signoff-7
+     - cattail_mic
+     - whole sign-off on top-final-7 (frozen RTL, finer grid), stopped after 11 checks passed once the RTL changed
+     - 
+     - 
+     - 
+     - 
+     - not reached
+     - 
+     - `link_reset.rst`_
+   * - top-signoff-8
+     - cattail_mic
+     - whole sign-off on top-final-8, stopped after 12 checks passed once the RTL changed again
+     - 
+     - 
+     - 
+     - 
+     - not reached
+     - 
+     - `link_reset.rst`_
+   * - top-signoff-9
+     - cattail_mic
+     - whole sign-off on top-final-9, ended by the machine's shutdown after 13 checks passed
+     - 
+     - 
+     - 
+     - 
+     - not reached
+     - 
+     - `link_reset.rst`_
+   * - ci-lanes-1
+     - both
+     - make ci from a clean clone of 6d3dd0e (bash .ci/run, empty HOME), ten lanes all pass in 11 min 47 s, beside clean-signoff-1
+     - +0.0 quadrant, +28.7 top (flow)
+     - 0
+     - +1.4, +9.1
+     - 0
+     - 0
+     - 5140.5, 9319.2
+     - `clean_signoff.rst`_
+   * - clean-signoff-1
+     - mic_quad
+     - make signoff from a fresh clone of 6d3dd0e: SIGNOFF PASS, 28 checks; the layout of quad-final-19
+     - +5.6
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 5140.5
+     - `clean_signoff.rst`_
+   * - clean-signoff-1
+     - cattail_mic
+     - same run: SIGNOFF PASS, 29 checks, ir 1.37% against 2%; own checks, scan shift and reset check pass; the layout of top-final-9
+     - +23.5
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 9319.2
+     - `clean_signoff.rst`_
 
 .. _cattail_mic_first_trial.rst: cattail_mic_first_trial.rst
 .. _cattail_mic_regions.rst: cattail_mic_regions.rst
@@ -579,3 +699,5 @@ on the SRAM's typical-only model are estimates.
 .. _fixed_outline.rst: fixed_outline.rst
 .. _dma_rate_resets.rst: dma_rate_resets.rst
 .. _handoff_first.rst: handoff_first.rst
+.. _link_reset.rst: link_reset.rst
+.. _clean_signoff.rst: clean_signoff.rst
