@@ -3,9 +3,10 @@
 
 SIGNOFF_JOBS ?= 4
 
-# The release bars, for a release run with nothing open
+# A release run applies the release bars and compares its figures with runs/signoff.csv, which only a
+# normal run writes
 SIGNOFF_RELEASE ?=
-SIGNOFF_FLAGS := --record $(if $(SIGNOFF_RELEASE),--release)
+SIGNOFF_FLAGS := $(if $(SIGNOFF_RELEASE),--release,--record)
 
 .PHONY: signoff signoff-quad signoff-top
 
