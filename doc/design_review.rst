@@ -259,7 +259,8 @@ held, R3 and R4 concern the flow.
      - own check ``own-reset-paths``: 630 paths from a raw reset into the
        other domain's registers before, none after (``runs/link_reset.rst``);
        bench runs ``array_reset``, ``fabric_reset``, ``reset_min`` and
-       ``reset_sweep``
+       ``reset_sweep``; sign-off's crossings, bench and equiv checks and
+       ``own-reset-paths`` in ``clean-signoff-1``
    * - R2
      - No DMA rate was specified, so mutants that halve or reorder the AXI4
        data rate survived as "free by the specification", although DMA in
@@ -268,7 +269,9 @@ held, R3 and R4 concern the flow.
      - *Cattail-MIC interface*, AXI4, gives the sustained rates for reads and
        writes with idle banks and with banks that slots use, derived from the
        FIFOs and the engine, and the rules within a burst.
-     - bench run ``dma_rate``
+     - bench run ``dma_rate``; the three rate mutants that survived are
+       caught (mutants check of ``clean-signoff-1``: 28 of 30 and 20 of 20
+       at the top, survivors in ``tb/README.rst``)
    * - R3
      - The floorplan sized both cores from the synthesized cell area on every
        run, so any change of synthesis moved the quadrant's LEF and the whole
@@ -278,11 +281,13 @@ held, R3 and R4 concern the flow.
        specification*, Floorplan, and each floorplan stops on a netlist or a
        view that does not fit them.
      - ``runs/fixed_outline.rst`` (floorplans unchanged byte for byte, each
-       stop seen on a bad input)
+       stop seen on a bad input); sign-off's die area goals in
+       ``clean-signoff-1``
    * - R4
      - CI ran every step one after another and took about 76 minutes on a
        clean clone against an aim of 30.
      - minor
      - ``make ci`` runs ten lanes side by side on shares of 8, 3 and 4
        threads, with the flows at full size through detailed routing.
-     - CI's own time on the landed commit (README, Continuous integration)
+     - ``ci-lanes-1``: 11 min 47 s from a clean clone, every lane passing
+       (README, Building and testing)

@@ -82,35 +82,41 @@ insertion, within the tolerance below, at every corner.
    * - Corner
      - Array flop clock arrival after the ``array_clk`` pin (ps)
      - Tolerance (ps)
+     - Target of the specification (ps)
    * - SS, 0.63 V, 100 C
-     - 450
+     - 420.5
      - 50
+     - 450
    * - TT
-     - 365
+     - 322.3
      - 40
+     - 365
    * - FF
-     - 300
+     - 266.1
      - 35
+     - 300
 
-These are targets derived in *Cattail-MIC specification, Clocks*. Once the
-block's tree is built, the measured mean insertion at each corner from the
-run records replaces them, and the chip's tree is balanced to that figure.
+The arrivals are the mean clock arrival at the block's 1,088 slot port
+registers in sign-off's clocks check of run ``clean-signoff-1`` (release 1.0's
+layouts), with extracted wires. The chip's tree is balanced to these figures,
+not to the targets that *Cattail-MIC specification, Clocks* derived before
+the tree was built. The port registers lie within 31.2 ps of the mean at SS,
+22.7 ps at TT and 18.5 ps at FF (limit 35.7 ps).
 
-In the routed block (flat timing of runs ``quad-signoff-5`` and
-``top-check-6``, on the layouts of ``quad-final-19`` and ``top-final-6``, with
-sign-off's extracted wires) the 34,818 array-clock registers of all levels see
-the clock between 428.0 and 467.9 ps after the pin at SS, and between 265.2 and
-296.8 ps at FF, so both corners' windows hold every register of the block.
-The spine's registers were balanced to a mean of 489.7 ps at SS against a
-target of 483.8 ps (estimates of the top's clock stage, run ``top-final-6``).
-The first routed block (``quad-signoff-3`` and ``top-signoff-2``) gave 418.7 to
-469.9 ps and 263.7 to 298.8 ps. TT was not measured flat.
+Over all 34,822 array-clock registers of both levels, flat timing on the same
+layouts (``own-clock``) gives 412.6 to 475.9 ps after the pin at SS and 259.6
+to 303.1 ps at FF. The latest of them lie 5.4 ps (SS) and 2.0 ps (FF)
+beyond the mean plus the tolerance. Only the port registers face the array's
+flops, so those registers do not narrow the window. The spine's registers were balanced to a
+mean of 475.2 ps at SS against the quadrants' 483.8 ps (estimates of the top's
+clock stage, ``build/cattail_mic/balance.rpt``).
 
 On the block's side, the slot budgets count from the mean clock arrival at
 its registers (``at_mean_arrival`` in the block's SDC), not from the pin. The
 edge stations, which hold the slot registers E1 and E10 beside the pins, are
 clocked off the H-tree and built to match the quadrants' insertion, and
-sign-off holds every register on a port path within 30 ps of the mean. To
+sign-off holds every register on a port path within 35.7 ps of the mean
+(5% of the period). To
 let an array flop anywhere in the window meet setup and hold, the block's SDC
 must widen the slot budgets by the SS tolerance: inputs at 300 ps max and -50 ps
 min, outputs at 335 ps max and -50 ps min. The specification's 250 ps and
@@ -183,20 +189,27 @@ outside this 3%.
      - 2.5 mW each, 80 mW for 32 (estimate)
      - the specification's figure, no characterized model
    * - Block power, sustained workload, TT
-     - 270.7 mW, of which 60.55 mW in each quadrant (macro power of the four 242.2 mW)
-     - run ``top-signoff-5``, sign-off power check
+     - 270.9 mW, of which 60.55 mW in each quadrant (macro power of the four 242.2 mW)
+     - run ``clean-signoff-1``, sign-off power check
    * - Block power, sustained workload, SS
      - not run (sign-off reports TT)
      - 
    * - Leakage at TT
-     - 1.11 mW a quadrant, 0.19 mW in the top's own cells
-     - runs ``quad-signoff-6`` and ``top-signoff-5``
-   * - Static IR drop, worst quadrant
-     - 0.63% on VDD, 0.58% on VSS
-     - run ``quad-signoff-6``
-   * - Static IR drop, top
-     - 4.98% at the quadrant copies (fails the 2.0% share); 0.84% at the top's own cells
-     - run ``top-signoff-5``, listed open in ``signoff/pending``
+     - 1.11 mW a quadrant, 0.17 mW in the top's own cells
+     - run ``clean-signoff-1``
+   * - Static IR drop, inside a quadrant
+     - 0.63% on VDD, 0.58% on VSS (limit 1.0%)
+     - run ``clean-signoff-1``, quadrant
+   * - Static IR drop, top, at the quadrant copies
+     - 1.22% on VDD (``u_quad0``), 1.37% on VSS (``u_quad2``) (limit 2.0%)
+     - run ``clean-signoff-1``, top
+   * - Static IR drop over both levels
+     - 2.00% at most, on VSS at ``u_quad2`` (limit 3%)
+     - ``own-ir`` in ``clean-signoff-1``
+
+Sign-off draws each quadrant copy's current at its own supply straps and
+takes the supplies as ideal at the block's M8 pins, so the chip's grid must
+hold its own drop to those pins outside the block's 3%.
 
 Test
 ----
@@ -215,8 +228,8 @@ each level's final database and routed DEF (``build/LEVEL/final.odb`` and
 ``final.def``) and from the parasitics of the level's whole sign-off run
 (``build/signoff/LEVEL/parasitics``). No stage of the flow runs, so these
 inputs must exist, and ``HANDOFF_SOURCE`` points the target at another build
-folder. The design is not signed off yet (see the README), so the views come
-from the best routed databases.
+folder. Release 1.0's views come from the signed-off layouts of run ``release-1``
+(``runs/release.rst``).
 
 .. list-table::
    :header-rows: 1

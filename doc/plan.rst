@@ -987,6 +987,10 @@ held to 1.4%. With M8 at 21.6 um its term alone takes 1.25%, so M8 goes to
 is set to 2.7 um, half the quadrant's M6 pitch, so that every M6 strap meets
 an M7 strap on each side of the centre line within 1.35 um. The straps
 (0.544 um on M7, 1.6 um on M8) keep the widths that passed the kit's rules.
+On the routed design with this grid (``clean-signoff-1``) sign-off reads 1.22%
+on VDD at ``u_quad0``, as the fit gives, and 1.37% on VSS at ``u_quad2``, so the
+worst copy keeps 0.63% of the top's 2.0% in hand. Added to the quadrant's own
+0.63%, the worst cell of a copy sees 2.00% against the 3% of the rail.
 
 The finer M7 grid takes 45% of the top's M7 routing resource (2.08 million
 global-route track units down to 1.15 million, ``top-final-6`` against
