@@ -8,6 +8,47 @@ and AHB-Lite, and power on M8. Every port and register is specified in
 *Cattail-MIC interface*. These notes cover what the chip must provide and
 what the block assumes of its neighbours.
 
+Pin map
+-------
+
+Every signal pin sits on the west edge (x = 0), alternately on M4 and M6,
+at the positions below (y in um from the south edge of the 399.222 x
+219.240 um block, run ``clean-signoff-1``). Slots follow the array's row
+order with slot 0 at the north, each slot's 68 pins (``slot_fire``,
+``slot_stream``, ``slot_wdata``, ``slot_rvalid``, ``slot_rdata``) together.
+The supply pins are M8 stripes across the whole block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - y (um)
+     - Layers
+   * - Slots 0 to 7, 13.5 um a slot from the north
+     - 109.7 to 218.7
+     - M4, M6
+   * - ``array_clk``, ``fabric_clk``, ``array_rst_n``, ``fabric_rst_n``
+     - 109.3 to 109.6
+     - M6, M4
+   * - AXI4 write address, write data and strobes, write response
+     - 90.5 to 109.2
+     - M4, M6
+   * - AXI4 read address and read data
+     - 73.3 to 90.3
+     - M4, M6
+   * - AHB-Lite
+     - 64.6 to 73.2
+     - M4, M6
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 60.8 to 64.5
+     - M4, M6
+   * - Slots 8 to 15, 7.5 um a slot from 60.6 down
+     - 0.5 to 60.6
+     - M4, M6
+   * - ``VDD``, ``VSS``
+     - 20 stripes of each, 1.6 um wide, every 10.8 um, across the block
+     - M8
+
 Clocks
 ------
 
@@ -323,6 +364,98 @@ broken copy (a GDS without a cell or with a cell twice, a model without the
 ``axi_`` pins or of the wrong corner, a missing corner, an empty view, a
 netlist with an unknown cell, a folder without its GDS, a build folder
 without inputs) and fails unless every one of them fails.
+
+The block's models give these arcs in each port group, read against the
+budgets of *Slot timing*, *AXI4* and *AHB-Lite*. Each figure is the largest
+first table entry (smallest input slew and load) of its kind in the group,
+from ``build/handoff/work/cattail_mic/liberty.rpt`` of run ``release-1``.
+The allowed value takes the neighbour's flops at the block's mean clock
+arrival of the first table above (``array_clk``) or of the fabric clock
+(154.7, 113.8 and 90.7 ps at SS, TT and FF, same run), the clock's uncertainty
+(20 ps setup, 8 ps hold) and the budget outside the block: a setup arc may be
+at most the period less the uncertainty, the outside budget and the mean
+arrival; a hold arc at most the mean arrival less 8 ps; a clock-to-output arc
+at most the period plus the mean arrival, less the uncertainty and the
+outside budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Arc
+     - SS: model, allowed (ps)
+     - TT: model, allowed (ps)
+     - FF: model, allowed (ps)
+   * - ``slot_`` inputs (250 ps outside)
+     - setup
+     - -58.3, 23.5
+     - -72.1, 121.7
+     - -58.3, 177.9
+   * - ``slot_`` inputs
+     - hold
+     - 338.3, 412.5
+     - 259.9, 314.3
+     - 221.4, 258.1
+   * - ``slot_`` outputs (285 ps outside)
+     - clock to output
+     - 687.1, 829.5
+     - 528.0, 731.3
+     - 440.7, 675.1
+   * - ``axi_`` inputs (500 ps outside)
+     - setup
+     - 232.4, 325.3
+     - 166.5, 366.2
+     - 138.2, 389.3
+   * - ``axi_`` inputs
+     - hold
+     - 98.1, 146.7
+     - 76.5, 105.8
+     - 64.5, 82.7
+   * - ``axi_`` outputs (500 ps outside)
+     - clock to output
+     - 453.7, 634.7
+     - 309.2, 593.8
+     - 236.8, 570.7
+   * - ``ahb_`` inputs (500 ps outside)
+     - setup
+     - 222.7, 325.3
+     - 130.3, 366.2
+     - 95.8, 389.3
+   * - ``ahb_`` inputs
+     - hold
+     - 76.3, 146.7
+     - 59.0, 105.8
+     - 49.6, 82.7
+   * - ``ahb_`` outputs (500 ps outside)
+     - clock to output
+     - 472.5, 634.7
+     - 345.9, 593.8
+     - 275.9, 570.7
+   * - ``scan_`` inputs, shift at 4 ns (250 ps outside)
+     - setup
+     - 430.1, 3,309.5
+     - 284.2, 3,407.7
+     - 204.8, 3,463.9
+   * - ``scan_`` inputs
+     - hold
+     - 288.8, 412.5
+     - 241.8, 314.3
+     - 216.8, 258.1
+   * - ``scan_`` outputs (285 ps outside)
+     - clock to output
+     - 1,105.9, 4,115.5
+     - 793.3, 4,017.3
+     - 621.8, 3,961.1
+
+Every arc lies inside its allowance at every corner. The ``scan_`` rows use
+the array clock's figures, which are the tighter ones for setup and output.
+Chain 18 shifts on the fabric clock, and its own arcs (``scan_in[18]`` hold
+-96.1 ps at SS against 146.7 ps, ``scan_out[18]`` 420.7 ps against 3,634.7 ps)
+lie well inside the fabric clock's allowances. ``ahb_htrans[0]`` has no arc,
+since the subordinate decodes only ``ahb_htrans[1]`` (nonsequential and
+sequential transfers alike). The models do not give the smallest
+clock-to-output delays, so hold at the neighbour's flops is judged by the
+block's SDC (minimum output delay 0) in sign-off, not from this table.
 
 Note the following before using the views:
 
