@@ -120,7 +120,8 @@ Slack by quadrant port group
 *Cattail-MIC specification*, Quadrant port budgets. It is a report and judges no slack.
 ``flow/signoff/port_groups.tcl`` runs in the layout tool on 2 threads, one session for each level, mode and
 corner, and takes setup at SS and hold at FF. The functional mode times every group but the chains, which
-are timed in the shift mode, so eight sessions take about 40 s in all.
+are timed in the shift mode. The eight sessions took 1 min 4 s in all with ``make -j 4`` (run
+``port-groups-2``).
 
 .. list-table::
    :header-rows: 1
@@ -133,10 +134,15 @@ are timed in the shift mode, so eight sessions take about 40 s in all.
      - ``PORT_QUAD_DB``, ``PORT_QUAD_SPEF``: ``build/mic_quad/final.odb`` and ``final.spef``
      - the kit's at the corner
      - from its input ports, to its output ports
-   * - top
+   * - top, functional mode
      - ``PORT_TOP_DB``, ``PORT_TOP_SPEF``: ``build/cattail_mic/final.odb`` and ``final.spef``
      - the kit's and the quadrant's model (``mic_quad.lib`` at SS, ``mic_quad_ff.lib`` at FF)
      - to the copies' input pins, through their output pins
+   * - top, shift mode (flat)
+     - ``PORT_TOP_NETLIST`` and ``PORT_TOP_SPEF``, with ``PORT_QUAD_NETLIST`` and ``PORT_QUAD_SPEF`` under
+       each copy: ``build/cattail_mic/final.v``, ``build/mic_quad/final.v`` and the two ``final.spef``
+     - the kit's at the corner
+     - through the copies' input and output pins
 
 Each session reads the level's SDC of the mode as sign-off reads it, without the flow's margins and with
 ``scan_en`` held by the mode. It reads the SDC again once the SPEF is in, so that ``at_mean_arrival`` picks
@@ -144,12 +150,17 @@ its register from the extracted arrivals. ``scripts/port_groups.py`` then puts t
 table in ``build/own/port_groups/port_groups.txt``, and each group's worst path is written to
 ``LEVEL_MODE_CORNER.paths.rpt`` beside it.
 
-A group that matches no pin and a missing database, SPEF or SDC stop the session. The reader stops with
-exit 2 on a missing or cut report, a line it cannot read, a loaded net without parasitics, a top whose pins
-of a group are not four times the quadrant's ports, and a group with no timed path. ``PORT_UNTIMED`` names
-the one group and direction that is known to have none: ``scan_in`` at the top, because the quadrant's
-models are written from its functional SDC, which cuts the chains, and so hold no check at ``scan_in``.
-Should such a group gain a path, the reader stops as well.
+The quadrant's models are written from its functional SDC, which cuts the chains, so they hold no check at
+``scan_in``, and with them no path of the shift mode ends at a copy's ``scan_in`` pin. The top's two shift
+sessions are therefore flat: they link the quadrant's routed netlist under each copy with the quadrant's
+SPEF, so that each chain is timed from register to register through the copy's pins, as the functional
+groups are through the models.
+
+A group that matches no pin, a missing database, netlist, SPEF or SDC, and a copy that holds no cells once
+linked stop the session. The reader stops with exit 2 on a missing or cut report, a line it cannot read, a
+loaded net without parasitics, a top whose pins of a group are not four times the quadrant's ports, and a
+group with no timed path. ``PORT_UNTIMED`` can name a group and direction that is known to have no path
+(``LEVEL:GROUP:DIRECTION``); it is empty, and should such a group gain a path, the reader stops as well.
 
 Seen to fail
 ------------
@@ -183,10 +194,11 @@ check exits 1 and prints the expected ``FAIL`` line.
      - ``FAIL u_quad2 VDD`` for the top's share and for the sum (3.02%); the runs in
        ``tests/cases/own_ir/good`` pass
    * - ``port-groups-bad``
-     - a group ``spare`` of the ports ``spare_*``; a SPEF that does not exist; the quadrant's SS report with
-       its first group line cut after ``negative``
-     - the session stops on ``port groups: spare matches no pin`` and ``port groups: no file`` (exit 1);
-       the reader stops on ``unread line`` (exit 2)
+     - a group ``spare`` of the ports ``spare_*``; a SPEF that does not exist; a flat shift session of the
+       top whose quadrant netlist does not exist; the quadrant's SS report with its first group line cut
+       after ``negative``
+     - the session stops on ``port groups: spare matches no pin`` and twice on ``port groups: no file``
+       (exit 1); the reader stops on ``unread line`` (exit 2)
 
 ``own-ir`` also fails today on the real locations, since no whole run has written a report yet. Missing
 netlists, SPEFs, DEFs and databases stop the other targets in the same way.

@@ -243,8 +243,12 @@ PORT_GROUPS_func := slot {slot_*} req_out {req_out_*} req_in {req_in_*} bank {ba
   cfg {cfg_*} rst {rst_n}
 PORT_GROUPS_shift := scan {scan_in* scan_out*}
 
-# The quadrant's model has no check at scan_in, since its SDC cuts the chains, so no path ends there at the top.
-PORT_UNTIMED := top:scan:input
+# The quadrant's models come from its functional SDC, which cuts the chains, so they hold no check at scan_in.
+# The top's shift sessions are therefore flat: the quadrant's netlist and SPEF under each copy, with the top's
+# netlist and SPEF, so that the chains run through the copies from register to register.
+PORT_QUAD_NETLIST ?= $(BUILD)/mic_quad/final.v
+PORT_TOP_NETLIST ?= $(BUILD)/cattail_mic/final.v
+PORT_UNTIMED :=
 
 PORT_REPORTS := $(foreach level,quad top,$(foreach mode,$(OWN_MODES),$(foreach corner,$(PORT_CORNERS), \
   $(PORT_GROUPS_OUT)/$(level)_$(mode)_$(corner).rpt)))
@@ -252,13 +256,17 @@ PORT_REPORTS := $(foreach level,quad top,$(foreach mode,$(OWN_MODES),$(foreach c
 $(PORT_GROUPS_OUT)/inputs.hash: FORCE
 	$(call content_hash,$(TOOLS_ID) $(OWN_QUADS) $(PORT_GROUPS_func) $(PORT_GROUPS_shift), \
 	  $(PORT_QUAD_DB) $(PORT_QUAD_SPEF) $(PORT_TOP_DB) $(PORT_TOP_SPEF) $(QUAD_VIEWS)/mic_quad.lef \
+	  $(PORT_QUAD_NETLIST) $(PORT_TOP_NETLIST) \
 	  $(PORT_MODEL_SS) $(PORT_MODEL_FF) flow/signoff/port_groups.tcl \
 	  $(QUAD_FUNC_SDC) $(QUAD_SHIFT_SDC) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC))
 
 # One session: $(1) level (quad or top), $(2) mode, $(3) corner, $(4) groups, $(5) report, $(6) log, $(7) SPEF
-port_level_env = $(if $(filter top,$(1)), \
+port_level_env = $(if $(filter top,$(1)),$(if $(filter shift,$(2)), \
+  FLOW_LEFS="$(KIT_LEFS)" FLOW_LIBS="$(KIT_LIBS_$(3))" OWN_QUADS="$(OWN_QUADS)" OWN_FLAT=1 OWN_TOP=cattail_mic \
+    OWN_QUAD_NETLIST=$(PORT_QUAD_NETLIST) OWN_TOP_NETLIST=$(PORT_TOP_NETLIST) OWN_QUAD_SPEF=$(PORT_QUAD_SPEF) \
+    OWN_SDC=constraints/cattail_mic.$(2).sdc, \
   FLOW_LEFS="$(TOP_LEFS)" FLOW_LIBS="$(KIT_LIBS_$(3)) $(PORT_MODEL_$(3))" OWN_QUADS="$(OWN_QUADS)" \
-    OWN_DB=$(PORT_TOP_DB) OWN_SDC=constraints/cattail_mic.$(2).sdc, \
+    OWN_DB=$(PORT_TOP_DB) OWN_SDC=constraints/cattail_mic.$(2).sdc), \
   FLOW_LEFS="$(KIT_LEFS)" FLOW_LIBS="$(KIT_LIBS_$(3))" OWN_QUADS= \
     OWN_DB=$(PORT_QUAD_DB) OWN_SDC=constraints/mic_quad.$(2).sdc)
 port_groups_session = ( mkdir -p $(dir $(5)) && FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_LIBS_FAST= FLOW_HOOKS= \
@@ -276,12 +284,14 @@ $(PORT_GROUPS_OUT)/%.rpt: $(PORT_GROUPS_OUT)/inputs.hash
 
 .PHONY: port-groups port-groups-bad
 port-groups: $(PORT_REPORTS)
-	python3 scripts/port_groups.py --untimed $(PORT_UNTIMED) $^ | tee $(PORT_GROUPS_OUT)/port_groups.txt
+	python3 scripts/port_groups.py $(addprefix --untimed ,$(PORT_UNTIMED)) $^ | tee $(PORT_GROUPS_OUT)/port_groups.txt
 
-# A group that matches no port, a missing SPEF, and a report with a group line cut short
+# A group that matches no port, a missing SPEF, a flat session without the quadrant's netlist, and a report
+# with a group line cut short
 port-groups-bad: PNR_THREADS := $(PORT_THREADS)
 port-groups-bad: $(PORT_GROUPS_OUT)/quad_func_SS.rpt
 	$(call own_expect_failure,$(call port_groups_session,quad,func,SS,spare {spare_*},$(PORT_GROUPS_OUT)/bad/group.rpt,$(PORT_GROUPS_OUT)/bad/group.log,$(PORT_QUAD_SPEF)),$(PORT_GROUPS_OUT)/bad/group.out,port groups: spare matches no pin)
 	$(call own_expect_failure,$(call port_groups_session,quad,func,SS,$(PORT_GROUPS_func),$(PORT_GROUPS_OUT)/bad/spef.rpt,$(PORT_GROUPS_OUT)/bad/spef.log,$(PORT_GROUPS_OUT)/bad/missing.spef),$(PORT_GROUPS_OUT)/bad/spef.out,port groups: no file .*missing.spef)
+	$(call own_expect_failure,$(subst OWN_QUAD_NETLIST=$(PORT_QUAD_NETLIST),OWN_QUAD_NETLIST=$(PORT_GROUPS_OUT)/bad/missing.v,$(call port_groups_session,top,shift,SS,$(PORT_GROUPS_shift),$(PORT_GROUPS_OUT)/bad/flat.rpt,$(PORT_GROUPS_OUT)/bad/flat.log,$(PORT_TOP_SPEF))),$(PORT_GROUPS_OUT)/bad/flat.out,port groups: no file .*missing.v)
 	sed -E '0,/^group /s/ worst_ps .*//' $< > $(PORT_GROUPS_OUT)/bad/cut.rpt
 	$(call own_expect_failure,python3 scripts/port_groups.py $(PORT_GROUPS_OUT)/bad/cut.rpt,$(PORT_GROUPS_OUT)/bad/cut.out,unread line: group slot input,2)

@@ -1,7 +1,15 @@
 # Worst slack at each quadrant port group, one level, mode and corner a session
 source [file join [file dirname [info script]] .. common setup.tcl]
 
-foreach input [list $::env(OWN_DB) $::env(OWN_SPEF) $::env(OWN_SDC)] {
+# A flat session links the quadrant's netlist under each copy with the quadrant's SPEF, in place of the
+# quadrant's timing model, so that paths through the copies' pins run from register to register.
+set flat [expr {[info exists ::env(OWN_FLAT)] && $::env(OWN_FLAT) eq "1"}]
+if {$flat} {
+  set inputs [list $::env(OWN_QUAD_NETLIST) $::env(OWN_TOP_NETLIST) $::env(OWN_QUAD_SPEF)]
+} else {
+  set inputs [list $::env(OWN_DB)]
+}
+foreach input [list {*}$inputs $::env(OWN_SPEF) $::env(OWN_SDC)] {
   if {![file isfile $input]} {
     error "port groups: no file $input"
   }
@@ -13,19 +21,41 @@ set check $::env(OWN_CHECK)
 set path_delay [dict get {setup max hold min} $check]
 
 set ::clock_tree_built 1
-read_kit
-read_db $::env(OWN_DB)
-set_wires
+if {$flat} {
+  foreach lib $::env(FLOW_LIBS) {
+    read_liberty $lib
+  }
+  read_verilog $::env(OWN_QUAD_NETLIST)
+  read_verilog $::env(OWN_TOP_NETLIST)
+  link_design $::env(OWN_TOP)
+  foreach quad $quads {
+    if {[llength [get_cells -quiet $quad/*]] == 0} {
+      error "port groups: $quad holds no cells, so the quadrant netlist is not linked in"
+    }
+  }
+} else {
+  read_kit
+  read_db $::env(OWN_DB)
+  set_wires
+}
+proc read_parasitics {} {
+  if {$::flat} {
+    foreach quad $::quads {
+      read_spef -path $quad $::env(OWN_QUAD_SPEF)
+    }
+  }
+  read_spef $::env(OWN_SPEF)
+}
 read_sdc $::env(OWN_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(OWN_SPEF)
+read_parasitics
 
 # The SDC picks the register that its budgets count from as it is read, so it is read again once the wires
 # have parasitics, as sign-off reads it, and then the SPEF again, since loads set after it are timed wrongly
 # until it is read anew.
 read_sdc $::env(OWN_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(OWN_SPEF)
+read_parasitics
 
 # Loaded nets without parasitics. Constant nets and outputs that drive nothing have no delay to time.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
@@ -95,8 +125,11 @@ foreach {group patterns} $::env(OWN_GROUPS) {
     }
 
     # A quadrant input ends in the copy's model at the top, and an output starts at the copy's clock pin.
+    # Flat, both pass through the copy's pin.
     if {![llength $quads]} {
       set where [expr {$direction eq "input" ? "-from" : "-to"}]
+    } elseif {$flat} {
+      set where "-through"
     } else {
       set where [expr {$direction eq "input" ? "-to" : "-through"}]
     }
