@@ -13,7 +13,7 @@ Pin map
 
 Every signal pin sits on the west edge (x = 0), alternately on M4 and M6,
 at the positions below (y in um from the south edge of the 399.222 x
-219.240 um block, run ``clean-signoff-1``). Slots follow the array's row
+219.240 um block, run ``release-1``). Slots follow the array's row
 order with slot 0 at the north, each slot's 68 pins (``slot_fire``,
 ``slot_stream``, ``slot_wdata``, ``slot_rvalid``, ``slot_rdata``) together.
 The supply pins are M8 stripes across the whole block.
@@ -138,7 +138,7 @@ insertion, within the tolerance below, at every corner.
      - 300
 
 The arrivals are the mean clock arrival at the block's 1,088 slot port
-registers in sign-off's clocks check of run ``clean-signoff-1`` (release 1.0's
+registers in sign-off's clocks check of run ``release-1`` (release 1.0's
 layouts), with extracted wires. The chip's tree is balanced to these figures,
 not to the targets that *Cattail-MIC specification, Clocks* derived before
 the tree was built. The port registers lie within 31.2 ps of the mean at SS,
@@ -231,22 +231,22 @@ outside this 3%.
      - the specification's figure, no characterized model
    * - Block power, sustained workload, TT
      - 270.9 mW, of which 60.55 mW in each quadrant (macro power of the four 242.2 mW)
-     - run ``clean-signoff-1``, sign-off power check
+     - run ``release-1``, sign-off power check
    * - Block power, sustained workload, SS
      - not run (sign-off reports TT)
      - 
    * - Leakage at TT
      - 1.11 mW a quadrant, 0.17 mW in the top's own cells
-     - run ``clean-signoff-1``
+     - run ``release-1``
    * - Static IR drop, inside a quadrant
      - 0.63% on VDD, 0.58% on VSS (limit 1.0%)
-     - run ``clean-signoff-1``, quadrant
+     - run ``release-1``, quadrant
    * - Static IR drop, top, at the quadrant copies
      - 1.22% on VDD (``u_quad0``), 1.37% on VSS (``u_quad2``) (limit 2.0%)
-     - run ``clean-signoff-1``, top
+     - run ``release-1``, top
    * - Static IR drop over both levels
      - 2.00% at most, on VSS at ``u_quad2`` (limit 3%)
-     - ``own-ir`` in ``clean-signoff-1``
+     - ``own-ir`` in ``release-1``
 
 Sign-off draws each quadrant copy's current at its own supply straps and
 takes the supplies as ideal at the block's M8 pins, so the chip's grid must

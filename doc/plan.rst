@@ -580,8 +580,10 @@ quadrant's ``req_out_`` guarantees. In functional mode
 ``scan_en`` is held low, and the scan ports keep the figures of the shift
 mode.
 
-Run ``port-groups-1`` measured these budgets on the layouts of
-``clean-signoff-1``, the clean build of commit 6d3dd0e (``make port-groups``).
+Run ``port-groups-2`` measured these budgets on the layouts of the release
+run ``release-1`` (``make port-groups``), which are those of ``clean-signoff-1``
+byte for byte. Every figure but the top's for the chains equals that of
+``port-groups-1`` on the clean build of commit 6d3dd0e.
 On the quadrant side the quadrant is timed alone with its own SDC, on its final
 database and the SPEF of its flow's final stage, and a group's figure is its
 worst path from the group's input ports or to its output ports. On the top
@@ -591,7 +593,10 @@ is its worst path that ends at an input pin of a copy (``u_quad0`` to
 ``u_quad3``) or passes through an output pin. Setup is taken at SS and hold at
 FF, each corner in a session of its own. Both SDCs are read as sign-off reads
 them, so the flow's margins on the top's slot ports are left out. The chains
-are timed in the shift mode and every other group in the functional mode.
+are timed in the shift mode and every other group in the functional mode. The
+quadrant's models hold no check at ``scan_in``, since they come from its
+functional SDC, so the top's shift sessions link the quadrant's routed
+netlist and SPEF under each copy in their place and time the chains flat.
 
 The quadrant's timing model holds the part of each path that lies inside the
 copy, so the top's figure is the slack of the whole path from register to
@@ -680,14 +685,14 @@ worst path need not be the same on both sides.
      - in
      - +2,756.1
      - +19.5
-     - not timed
-     - not timed
+     - +2,792.9
+     - +171.2
    * - ``scan_out`` (shift mode)
      - out
      - +2,782.9
      - +6.6
-     - +2,855.0
-     - +189.1
+     - +2,842.0
+     - +197.6
 
 Every figure is positive. The quadrant's tightest is
 ``ret_rdata`` at +0.09 ps (``ret_rdata[95]`` into
@@ -700,11 +705,11 @@ rows share their paths at the top. The worst runs from
 FF from ``u_quad0/req_out_bank[9]`` back to the same copy's
 ``req_in_bank[9]``.
 
-The copies' ``scan_in`` pins were not timed at the top. The quadrant's models
-are written from its functional SDC, which cuts the chains, so they hold no
-check at ``scan_in`` and no path can end there. Timing them would need a model
-of the shift mode. The quadrant's side of ``scan_in`` and both sides of
-``scan_out`` were timed.
+The top's chain figures are flat. The worst ``scan_in`` paths start at the
+block's own ports: ``scan_in[13]`` into ``u_quad3`` at SS and ``scan_in[11]``
+into ``u_quad2`` at FF. With
+the quadrant's models, as in ``port-groups-1``, no path ended at a copy's
+``scan_in`` and ``scan_out`` read +2,855.0 and +189.1 ps.
 
 Clocks
 ------

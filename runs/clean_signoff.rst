@@ -101,8 +101,8 @@ Flat timing over both levels (``own-timing``) gives +23.2 ps setup at SS and +7.
 functional mode. ``own-clock`` reads the array clock at 34,822 registers between 412.6 and 475.9 ps after
 the pin at SS (63.3 ps of skew, limits 645 and 120 ps) and between 259.6 and 303.1 ps at FF. The skew was
 39.9 ps on ``top-final-6``, whose earliest register was clocked at 428.0 ps. The top's netlist and the west
-pair's tap buffers (BUFx16f, ``link_reset.rst``) changed since, and the cause was not traced. The H-tree's tap report from the flow and ``own-taps`` on
-sign-off's extraction::
+pair's tap buffers (BUFx16f, ``link_reset.rst``) changed since, and the cause was not traced. The H-tree's
+tap report from the flow and ``own-taps`` on sign-off's extraction::
 
   u_quad0    late    201.1 ps  early    120.1 ps
   u_quad1    late    201.0 ps  early    118.6 ps

@@ -687,6 +687,66 @@ on the SRAM's typical-only model are estimates.
      - 0
      - 9319.2
      - `clean_signoff.rst`_
+   * - release-try-1
+     - both
+     - make signoff SIGNOFF_RELEASE=1 from a fresh clone of c0ea8e4: quadrant SIGNOFF PASS (29 checks, record 17 of 17); cut off in the top's sign-off when the machine stopped, so no verdict at the top and no views
+     - +5.6 quadrant
+     - 0
+     - +5.3 quadrant
+     - 0
+     - 0
+     - 5140.5
+     - `release.rst`_
+   * - ci-lanes-2
+     - both
+     - make ci from a clean clone of c0ea8e4 (bash .ci/run, empty HOME), ten lanes all pass in 16 min 24 s, beside release-try-1
+     - +0.0 quadrant, +28.7 top (flow)
+     - 0
+     - +1.4, +9.1
+     - 0
+     - 0
+     - 5140.5, 9319.2
+     - README, Building and testing
+   * - release-1
+     - mic_quad
+     - make signoff SIGNOFF_JOBS=8 SIGNOFF_RELEASE=1 from a fresh clone of 7d01620 (Release 1.0): SIGNOFF PASS, 29 checks with the release bars, record 17 of 17; the layout of clean-signoff-1
+     - +5.6
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 5140.5
+     - `release.rst`_
+   * - release-1
+     - cattail_mic
+     - same run: SIGNOFF PASS, 30 checks with the release bars, record 41 of 41; own checks, scan shift and reset check pass; make handoff builds every view of both levels; 3 h 6 min in all
+     - +23.5
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 9319.2
+     - `release.rst`_
+   * - ci-lanes-3
+     - both
+     - make ci from a clean clone of 7d01620 (bash .ci/run, empty HOME), ten lanes all pass in 15 min 27 s, alone on the machine
+     - +0.0 quadrant, +28.7 top (flow)
+     - 0
+     - +1.4, +9.1
+     - 0
+     - 0
+     - 5140.5, 9319.2
+     - README, Building and testing
+   * - port-groups-2
+     - both
+     - report of slack by quadrant port group on the layouts of release-1, the top's chains timed flat through the copies (scan_in +2,792.9 setup, +171.2 hold)
+     - quadrant +0.1, top +28.7 (port group paths only)
+     - 0
+     - quadrant +6.6, top +46.1 (port group paths only)
+     - not read
+     - not run
+     - not read
+     - *Cattail-MIC specification*, Quadrant port budgets
 
 .. _cattail_mic_first_trial.rst: cattail_mic_first_trial.rst
 .. _cattail_mic_regions.rst: cattail_mic_regions.rst
@@ -701,3 +761,4 @@ on the SRAM's typical-only model are estimates.
 .. _handoff_first.rst: handoff_first.rst
 .. _link_reset.rst: link_reset.rst
 .. _clean_signoff.rst: clean_signoff.rst
+.. _release.rst: release.rst
