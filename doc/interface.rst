@@ -348,6 +348,21 @@ Configuration registers
      - RW1C
      - [31:0] bit ``b`` is set when bank ``b`` saw a conflict; writing 1
        clears it. A conflict in the cycle of the clear leaves the bit set.
+   * - ``0x0034``
+     - ``CONFLICTCYCLE``
+     - RO
+     - From release 1.1. [31:0] the value of ``CYCLE`` in the fire cycle of
+       the first conflict since the stamp was last armed
+   * - ``0x0038``
+     - ``CONFLICTFIRST``
+     - RO
+     - From release 1.1. [31:0] bit ``b`` is set when bank ``b`` conflicted
+       in that fire cycle
+   * - ``0x003C``
+     - ``CYCLE``
+     - RO
+     - From release 1.1. [31:0] array-clock cycles since the array reset
+       ended, wrapping at 2^32
    * - ``0x1000 + 0x100s + 0x40k``
      - stream ``k`` of slot ``s``
      -
@@ -390,6 +405,85 @@ each fire. Writing ``CTRL`` sets ``ADDR = BASE`` and every index to 0. A
 write to any other stream register changes only that field; ``ADDR`` and the
 indices change only on a fire or a restart.
 
+Conflict time stamp (release 1.1)
+---------------------------------
+
+Release 1.1 adds a cycle counter and a time stamp of the first conflict, so
+that software can find the cycle in which a schedule first went wrong. In
+release 1.0 the addresses ``0x0034`` to ``0x003C`` are unmapped and read as
+zero with OKAY. Software tells the releases apart by reading ``CYCLE`` twice:
+release 1.1 returns two different values, release 1.0 zero both times.
+
+Cycles are numbered from the array reset. Edge ``n`` is the ``n``-th rising
+edge of ``array_clk`` after ``array_rst_n`` rises, counted as in the reset
+section below, and cycle ``c`` is the cycle that ends at edge ``c + 5``. A
+fire sampled at edge ``e`` is in cycle ``e - 5``, so the first fire that is
+taken after an array reset is in cycle 0. ``CYCLE`` holds the number of the
+current cycle modulo 2^32. The three registers are zero after an array reset
+and ignore writes. A fabric reset alone leaves them as they are, and the
+counter keeps counting.
+
+The stamp is armed by the array reset, and by a write to ``CONFLICT`` that
+leaves no bit of ``CONFLICT`` set. While armed it waits for the first cycle
+in which any bank conflicts. It then writes the number of that fire cycle to
+``CONFLICTCYCLE`` and the banks that conflicted in it to ``CONFLICTFIRST``
+(several bits where several banks conflicted in that cycle, in any
+quadrants), and disarms. Further conflicts set only their ``CONFLICT`` bits
+until the stamp is armed again. When a write arms the stamp, it also sets
+``CONFLICTCYCLE`` and ``CONFLICTFIRST`` to zero, so ``CONFLICTFIRST = 0``
+means that no conflict has come since. A write that leaves some bit set, such
+as a partial clear or a clear that meets a conflict, changes nothing in the
+three registers. A bank whose bit is still set cannot show a new conflict.
+
+An AHB-Lite transfer is performed on the array side from edge ``S``, the
+third ``array_clk`` edge after the ``fabric_clk`` edge that ends the first
+cycle of its data phase (the fourth where the synchronizer's first stage
+resolves late). Edges are numbered here as above, and cycle numbers follow.
+The table gives each event as a fire's sampling edge ``e`` or a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Timing
+   * - A conflict's bank bit is set
+     - At edge ``e + 5``, the same for every slot and bank
+   * - A write to ``CONFLICT`` clears its bits
+     - At edge ``S + 4``. A conflict fired at edge ``S - 1`` keeps its bit.
+       Fires at ``S - 2`` and earlier are cleared, fires at ``S`` and later
+       set their bits again.
+   * - The write arms the stamp
+     - At edge ``S + 6``, if no bit of ``CONFLICT`` is set after edge
+       ``S + 4``
+   * - The stamp captures a conflict
+     - At edge ``e + 7``, for a fire at edge ``e`` while armed
+   * - A read of ``CYCLE`` returns
+     - The number of the cycle that ends at edge ``S + 1``, that is
+       ``S - 4``
+   * - A read of ``CONFLICT`` shows
+     - Conflicts fired at edge ``S - 6`` and earlier, and not those fired at
+       ``S - 5`` and later. Release 1.0 showed those fired at ``S - 5``
+       too, so from release 1.1 a conflict reaches a read one cycle later.
+   * - A read of ``CONFLICTCYCLE`` or ``CONFLICTFIRST`` shows
+     - The stamp of a conflict fired at edge ``S - 7`` or earlier
+
+For example, with the stamp armed, slots 0 and 1 fire on bank 9 and slots 2
+and 3 on bank 20 at edge 105, and slot 4 and 5 on bank 9 again at edge 106.
+``CONFLICTCYCLE`` becomes 100 and ``CONFLICTFIRST`` becomes ``0x00100200``
+at edge 112. ``CONFLICT`` reads ``0x00100200`` too, and the fire at edge 106
+changes neither register.
+
+Writing ``0xFFFFFFFF`` to ``CONFLICT`` then clears both bits at edge
+``S + 4``. If nothing conflicts at edge ``S - 1``, no bit is left and the
+stamp is armed again at ``S + 6``. A conflict fired at ``S - 3`` would still
+have been captured, at ``S + 4``, and is then erased with its bit. Writing
+``0x00000200`` alone leaves bit 20 set: the stamp stays disarmed and its
+registers keep 100 and ``0x00100200``.
+
+``CYCLE`` and the stamp wrap together. A conflict fired in cycle 2^32 - 1 is
+captured after the counter has wrapped, and ``CONFLICTCYCLE`` still reads
+``0xFFFFFFFF``, because the stamp is taken modulo 2^32.
+
 Where requests meet
 -------------------
 
@@ -418,6 +512,24 @@ Where requests meet
        every field of the register.
    * - A bank map write while accesses are in flight
      - The order is free; the map is changed only while the array is idle.
+   * - A conflict in the cycles around a write to ``CONFLICT`` (release
+       1.1)
+     - A conflict fired at edge ``S - 1`` keeps its bit and keeps the stamp
+       from arming; one fired at ``S`` or later is the first that an arming
+       write can stamp; one fired at ``S - 2`` or earlier is cleared, and if
+       the stamp captured it, arming sets the stamp to zero again.
+   * - Two conflicts after the stamp is armed (release 1.1)
+     - Only the earlier fire cycle is stamped. Banks that conflict in that
+       same cycle are all in ``CONFLICTFIRST``; a later conflict sets only
+       its ``CONFLICT`` bit.
+   * - A read of ``CONFLICT``, ``CONFLICTCYCLE`` or ``CYCLE`` beside a
+       conflict (release 1.1)
+     - Reads see conflicts and the cycle count as the table in the time
+       stamp section gives, counted from edge ``S`` of the read.
+   * - A fabric reset while a write to ``CONFLICT`` is in flight (release
+       1.1)
+     - The write may or may not clear its bits, and may or may not arm the
+       stamp. The counter and a captured stamp are not affected.
    * - AHB or AXI4 during a reset
      - See the reset section below.
 
@@ -440,7 +552,9 @@ transfer while the logic behind it is in reset.
      - Effect
    * - ``array_rst_n`` alone
      - Streams, configuration registers, the bank map and the conflict log are
-       cleared. Loads in flight are dropped (no ``slot_rvalid``). Stores
+       cleared. From release 1.1 ``CYCLE`` restarts (cycle 0 ends at edge 5)
+       and the stamp is cleared and armed, so a conflict in the first fire
+       cycle that is taken is stamped as cycle 0. Loads in flight are dropped (no ``slot_rvalid``). Stores
        fired in the last 8 cycles before the assertion may or may not be
        written. SRAM contents are otherwise kept. The DMA engine and every
        DMA word held in a bank are cleared. An AHB transfer under way ends
@@ -466,6 +580,8 @@ transfer while the logic behind it is in reset.
        a bank writes before the engine is held may or may not have been
        written. Slot traffic and the configuration registers are not
        affected. An AHB write in flight may or may not have been performed.
+       From release 1.1 ``CYCLE`` keeps counting and the stamp keeps its
+       state.
 
 Either reset also takes the link between the two domains down, in three
 steps that each side takes on its own clock:
