@@ -115,3 +115,45 @@ $(EQ_TOP_LAYOUT)/in/net.v: $$(TOP_OUT)/final.def tools/eqcheck.mk
 eqcheck-top-fault: $(EQ_TOP_LAYOUT)/job.yaml $(EQ_TOP_LAYOUT)/in/synth.v $(EQ_TOP_LAYOUT)/in/net.v
 	$(call eqcheck_plant_fault,$(EQ_TOP_LAYOUT),$(EQ_OUT)/top_fault)
 	$(call eqcheck_run,$(EQ_OUT)/top_fault,cattail_mic layout with an inverter made a buffer,1)
+# Release 1.1's top, as the top: the patched RTL against its synthesis, then that synthesis against the ECO's
+# routed layout. The layout keeps release 1.0's logic wherever the patch left a register's cone alone, so the
+# second step is also the proof that no changed register was left out of the ECO.
+EQ_ECO := $(EQ_OUT)/eco
+EQ_ECO_LAYOUT := $(EQ_OUT)/eco_layout
+
+.PHONY: eqcheck-eco eqcheck-eco-fault
+eqcheck-eco: $(EQ_ECO)/job.yaml $(EQ_ECO)/in/ref.v $(EQ_ECO)/in/net.v $(EQ_ECO_LAYOUT)/job.yaml $(EQ_ECO_LAYOUT)/in/synth.v \
+  $(EQ_ECO_LAYOUT)/in/net.v
+	$(call eqcheck_run,$(EQ_ECO),cattail_mic release 1.1 RTL against synthesis,0)
+	$(call eqcheck_run,$(EQ_ECO_LAYOUT),cattail_mic release 1.1 synthesis against the ECO layout,0)
+
+$(EQ_ECO)/job.yaml: $(EQ_TOP)/job.yaml
+	mkdir -p $(@D)
+	cp $< $@
+
+$(EQ_ECO)/in/ref.v: $$(ECO_SRC)/applied.txt tools/eqcheck.mk
+	mkdir -p $(@D)
+	gatesyn ref --top cattail_mic $(addprefix --lib ,$(KIT_LIBS_SS)) --blackbox mic_quad --remove-port scan_out --threads $(EQ_THREADS) \
+	  --findings $(@D)/ref.findings -o $@ $(abspath $(ECO_RTL)) > $(EQ_ECO)/ref.log 2>&1 \
+	  || { tail -20 $(EQ_ECO)/ref.log; exit 1; }
+
+$(EQ_ECO)/in/net.v: $$(ECO_OUT)/synth/cattail_mic.v tools/eqcheck.mk
+	mkdir -p $(@D)
+	sed -e 's/^\( *scan_en, scan_in\), scan_out);$$/\1);/' -e 's/^ *output \(\[[0-9]*:0\]\) scan_out;$$/  wire \1 scan_out;/' $< > $@
+	grep -q '^ *wire \[[0-9]*:0\] scan_out;$$' $@ && ! grep -q 'scan_out);$$' $@
+
+$(EQ_ECO_LAYOUT)/job.yaml: $(EQ_TOP_LAYOUT)/job.yaml
+	mkdir -p $(@D)
+	cp $< $@
+
+$(EQ_ECO_LAYOUT)/in/synth.v: $(EQ_ECO)/in/net.v $(EQ_ECO)/in/ref.v
+	mkdir -p $(@D)
+	cp $< $@
+	cp $(EQ_ECO)/in/ref.v.boxes $(@D)/ref.v.boxes
+
+$(EQ_ECO_LAYOUT)/in/net.v: $$(ECO_LAYOUT)/final.odb tools/eqcheck.mk
+	$(call eqcheck_netlist,$(ECO_LAYOUT)/final.odb,$@)
+
+eqcheck-eco-fault: $(EQ_ECO_LAYOUT)/job.yaml $(EQ_ECO_LAYOUT)/in/synth.v $(EQ_ECO_LAYOUT)/in/net.v
+	$(call eqcheck_plant_fault,$(EQ_ECO_LAYOUT),$(EQ_OUT)/eco_fault)
+	$(call eqcheck_run,$(EQ_OUT)/eco_fault,cattail_mic ECO layout with an inverter made a buffer,1)
