@@ -10,7 +10,7 @@
  module mic_ahb_config
    import mic_pkg::*;
  (
-@@ -42,8 +45,18 @@
+@@ -42,8 +45,19 @@
    localparam logic [WORD_W-1:0] WORD_ID = WORD_W'(12'h000 >> 2);
    localparam logic [WORD_W-1:0] WORD_BANKMAP = WORD_W'(12'h010 >> 2);
    localparam logic [WORD_W-1:0] WORD_CONFLICT = WORD_W'(12'h030 >> 2);
@@ -20,7 +20,8 @@
    localparam logic [DATA_W-1:0] ID_VALUE = {24'h4D4943, 8'(STREAMS_PER_SLOT)};
  
 +  // A fire sampled at edge e sets its bank's bit at e+5 and reaches conflict_seen at e+6, so the
-+  // stamp, taken one edge later, is the count of the fire cycle plus this offset.
++  // stamp, taken one edge later, is the count of the fire cycle plus this offset. stamp_count runs
++  // this far behind cycle_count, so that the stamp needs no subtractor.
 +  localparam logic [DATA_W-1:0] STAMP_OFFSET = DATA_W'(7);
 +
 +  // The arrival register shows a clearing write's result while the response wait is at this value
@@ -29,7 +30,7 @@
    logic                      request_sync;
    logic                      request_seen;
    logic                      start;
-@@ -57,6 +70,9 @@
+@@ -57,6 +71,9 @@
    logic                      hit_id;
    logic [BANK_W-1:0]         hit_map;
    logic                      hit_conflict;
@@ -39,11 +40,14 @@
    logic [NUM_QUADS-1:0]      hit_quad;
    logic                      broadcast;
    logic [CFG_ADDR_W-1:0]     local_addr;
-@@ -66,6 +82,14 @@
+@@ -66,6 +83,17 @@
    logic [NUM_QUADS-1:0]      read_quad;
    logic [DATA_W-1:0]         read_value;
  
 +  logic [DATA_W-1:0]         cycle_count;
++  logic [3:1]                cycle_carry;
++  logic [DATA_W-1:0]         stamp_count;
++  logic [3:1]                stamp_carry;
 +  logic [NUM_BANKS-1:0]      conflict_seen;
 +  logic                      stamp_armed;
 +  logic                      stamp_capture;
@@ -54,7 +58,7 @@
    // Request synchronizer
    mic_sync #(
      .WIDTH (1),
-@@ -121,6 +145,9 @@
+@@ -121,6 +149,9 @@
    // Address decode
    assign hit_id = access_word == WORD_ID;
    assign hit_conflict = access_word == WORD_CONFLICT;
@@ -64,17 +68,38 @@
  
    always_comb begin
      for (int row = 0; row < BANK_W; row++) begin
-@@ -180,10 +207,46 @@
+@@ -180,10 +211,67 @@
      end
    end
  
-+  // Cycle counter and conflict arrival
++  // Byte k of a counter steps when every byte below it wraps. carry[k] is registered one cycle
++  // ahead of that, so that no carry runs through the whole word in one cycle.
++  function automatic logic [DATA_W-1:0] count_step(logic [DATA_W-1:0] count, logic [3:1] carry);
++    count_step[7:0] = count[7:0] + 8'd1;
++    for (int byte_index = 1; byte_index < 4; byte_index++) begin
++      count_step[8*byte_index +: 8] = count[8*byte_index +: 8] + 8'(carry[byte_index]);
++    end
++  endfunction
++
++  function automatic logic [3:1] carry_step(logic [DATA_W-1:0] count);
++    carry_step[1] = count[7:0] == 8'hFE;
++    carry_step[2] = count[15:0] == 16'hFFFE;
++    carry_step[3] = count[23:0] == 24'hFFFFFE;
++  endfunction
++
++  // Cycle counters and conflict arrival
 +  always_ff @(posedge array_clk) begin
 +    if (!array_reset_n) begin
 +      cycle_count <= '0;
++      cycle_carry <= '0;
++      stamp_count <= -STAMP_OFFSET;
++      stamp_carry <= '0;
 +      conflict_seen <= '0;
 +    end else begin
-+      cycle_count <= cycle_count + DATA_W'(1);
++      cycle_count <= count_step(cycle_count, cycle_carry);
++      cycle_carry <= carry_step(cycle_count);
++      stamp_count <= count_step(stamp_count, stamp_carry);
++      stamp_carry <= carry_step(stamp_count);
 +      conflict_seen <= cfg_conflict;
 +    end
 +  end
@@ -92,7 +117,7 @@
 +      stamp_first <= '0;
 +    end else if (stamp_capture) begin
 +      stamp_armed <= 1'b0;
-+      stamp_cycle <= cycle_count - STAMP_OFFSET;
++      stamp_cycle <= stamp_count;
 +      stamp_first <= conflict_seen;
 +    end else if (stamp_arm) begin
 +      stamp_armed <= 1'b1;
