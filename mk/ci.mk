@@ -10,12 +10,14 @@ CI_EARLY_JOBS := 3
 # Lanes on three shares of the 15 cores: 8 threads, 3 and 4. A lane waits for the lane before it on its share
 # as well as for the lanes whose results it reads, so the shares never add up to more than 15 threads.
 #   8: ci-quad-flow, ci-top-place, ci-top-route, ci-checks
-#   3: ci-bench, ci-quad-early, ci-top-early
+#   3: ci-bench, ci-quad-early, ci-top-early, ci-eco-bench
 #   4: ci-mutants, ci-quad-checks, ci-eqcheck-top
+# The ECO's layout lanes, ci-eco-flow and ci-eco-checks, join these once the ECO's route closes
+# (runs/eco_conflict_stamp.rst); until then they run by hand.
 CI_LANES := ci-bench ci-mutants ci-quad-flow ci-quad-early ci-quad-checks ci-top-place ci-top-route \
-  ci-top-early ci-eqcheck-top ci-checks
+  ci-top-early ci-eqcheck-top ci-checks ci-eco-bench
 
-.PHONY: ci ci-flow ci-layout-checks ci-bench-signoff ci-mutants-signoff $(CI_LANES)
+.PHONY: ci ci-flow ci-layout-checks ci-bench-signoff ci-mutants-signoff ci-eco-bench-signoff ci-eco-layout-checks $(CI_LANES)
 
 ci_dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
 
@@ -96,6 +98,28 @@ ci-layout-checks:
 	  --drc mic_quad=$(BUILD)/mic_quad/eco.drc.rpt --drc cattail_mic=$(BUILD)/cattail_mic/eco.drc.rpt
 	python3 scripts/check_top_layout.py --def $(BUILD)/cattail_mic/final.def \
 	  --quad-lef $(BUILD)/mic_quad/abstract/mic_quad.lef --settings flow/cattail_mic/floorplan.tcl
+
+# Release 1.1's ECO on the routed top, through its route, repair and fill
+ci-eco-flow: ci-checks
+	$(call ci_lane,eco-final)
+
+# The ECO's model tests and programs, its wrap unit bench, then its bench and coverage on the patched RTL
+ci-eco-bench: ci-top-early
+	$(call ci_lane,eco-model-test eco-stamp-unit ci-eco-bench-signoff)
+
+ci-eco-bench-signoff: eco-src
+	signoff run $(ECO_CONFIG) -j $(CI_BENCH_JOBS) --only lock,design,bench,coverage --out $(CI_OUT)/eco-bench
+
+# The ECO's slack and router markers, its frozen table, its early sign-off on its placement, and equivalence
+# of its routed netlist with the patched RTL
+ci-eco-checks: ci-eco-flow ci-eqcheck-top
+	$(call ci_lane,ci-eco-layout-checks eqcheck-eco)
+
+ci-eco-layout-checks:
+	python3 scripts/check_slack.py cattail_mic_eco=$(ECO_LAYOUT)/final.timing.rpt \
+	  --drc cattail_mic_eco=$(ECO_LAYOUT)/repaired.drc.rpt
+	$(MAKE) --no-print-directory eco-frozen-check
+	signoff run $(ECO_CONFIG) -j $(CI_EARLY_JOBS) --early $(ECO_LAYOUT)/insert.def --out $(CI_OUT)/eco-early
 
 # Flow of both levels alone, lane by lane as in CI
 ci-flow: ci-top-route

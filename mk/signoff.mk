@@ -1,14 +1,19 @@
-# Whole sign-off: both levels rebuilt to GDS, the sign-off command on each (the quadrant first, since the top
-# reads its run), then the project's own checks. Every step runs; the target fails if one of them failed.
+# Whole sign-off: the quadrant and both tops rebuilt to GDS, the sign-off command on each (the quadrant first,
+# since the tops read its run), then the project's own checks. Every step runs; the target fails if one of
+# them failed.
 
 SIGNOFF_JOBS ?= 4
+ECO_CONFIG := signoff/cattail_mic_eco.toml
+
+# Each top's run takes 7 jobs when the two run side by side, so that they share the 15 cores
+SIGNOFF_TOP_JOBS ?= 7
 
 # A release run applies the release bars and compares its figures with runs/signoff.csv, which only a
 # normal run writes
 SIGNOFF_RELEASE ?=
 SIGNOFF_FLAGS := $(if $(SIGNOFF_RELEASE),--release,--record)
 
-.PHONY: signoff signoff-quad signoff-top
+.PHONY: signoff signoff-quad signoff-top signoff-eco signoff-tops
 
 signoff-quad:
 	$(MAKE) quad-final quad-gds quad-abstract
@@ -18,8 +23,22 @@ signoff-top:
 	$(MAKE) top-final top-gds
 	signoff run $(TOP_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
+signoff-eco:
+	$(MAKE) eco-final eco-gds
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# Release 1.0's top and the ECO's top: the layouts one after the other, since the ECO starts from the top's,
+# then both sign-off runs at once
+signoff-tops:
+	$(MAKE) top-final top-gds eco-final eco-gds
+	@mkdir -p $(BUILD)/signoff; code=0; \
+	signoff run $(TOP_CONFIG) -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/cattail_mic.out 2>&1 & top=$$!; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/cattail_mic_eco.out 2>&1 & eco=$$!; \
+	wait $$top || code=1; wait $$eco || code=1; \
+	tail -2 $(BUILD)/signoff/cattail_mic.out $(BUILD)/signoff/cattail_mic_eco.out; exit $$code
+
 signoff:
-	@failed=""; for step in signoff-quad signoff-top own-checks scan-check reset-x-check; do \
-	  echo "== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	@failed=""; for step in signoff-quad signoff-tops own-checks scan-check reset-x-check eco-checks; do \
+	  echo "== $$step $$(date -u +%H:%M:%S)"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
-	echo "signoff: both levels and every own check passed"
+	echo "signoff: every level and every own check passed"

@@ -460,6 +460,54 @@ def top_picture(args):
           f"{picture.width} x {picture.height} px, {size // 1024} KB, {args.out}")
 
 
+# ECO window
+
+def eco_picture(args):
+    layout, top = read_def(args.def_file, args.lef)
+    names = {line.split()[0].replace("\\", "") for line in open(args.cells) if line.strip()}
+    if not names:
+        raise PictureError(f"{args.cells} names no cell")
+    new_cells = []
+    old_cells = []
+    for inst in top.each_inst():
+        name = (inst.property("inst") or "").replace("\\", "")
+        if inst.cell.name.startswith(("FILLER", "TAPCELL")):
+            continue
+        box = inst.bbox().to_dtype(layout.dbu)
+        (new_cells if name in names else old_cells).append((inst.cell.name, box))
+    missing = len(names) - len(new_cells)
+    if missing:
+        raise PictureError(f"{missing} of the {len(names)} new cells are not in the DEF")
+
+    # The window: the new cells' extent with a margin, in the die's aspect ratio
+    extent = db.DBox()
+    for _, box in new_cells:
+        extent += box
+    margin = args.margin
+    window = db.DBox(extent.left - margin, extent.bottom - margin, extent.right + margin, extent.top + margin)
+    routing, _ = signal_routing(layout, top)
+    picture = Picture(layout.dbu, window, args.width)
+    picture.draw(routing & picture.box(window), ROUTING_GREY)
+    old_region = db.Region()
+    for _, box in old_cells:
+        if window.overlaps(box):
+            old_region.insert(picture.box(box))
+    picture.draw(old_region, hex_colour("#c9d6e8"), hex_colour("#7f93b3"))
+    flops = db.Region()
+    gates = db.Region()
+    for master, box in new_cells:
+        (flops if master.startswith(("SDF", "DFF")) else gates).insert(picture.box(box))
+    picture.draw(gates, hex_colour("#f4a340"), hex_colour("#a35a00"))
+    picture.draw(flops, hex_colour("#d01c1c"), hex_colour("#7a0000"))
+    title = f"release 1.1 ECO: {flops.count()} new flops (red), {gates.count()} gates (orange)"
+    pixel = window.width() / args.width
+    picture.label(title, window.left + 0.5 * picture.label_width(title, args.text) + 6 * pixel,
+                  window.top - (args.text / 2 + 6) * pixel, args.text, plate=0xffffff)
+    size = picture.save(args.out)
+    print(f"picture: {top.name}, {len(new_cells)} new cells in a window of {window.width():.0f} x "
+          f"{window.height():.0f} um, {picture.width} x {picture.height} px, {size // 1024} KB, {args.out}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     levels = parser.add_subparsers(dest="level", required=True)
@@ -475,7 +523,12 @@ def main():
         "htree_tap_w_n_clk", "htree_tap_w_s_clk", "htree_tap_e_n_clk", "htree_tap_e_s_clk"])
     top.add_argument("--width", type=int, default=840, help="pixels")
     top.add_argument("--text", type=float, default=24, help="label height in pixels")
-    for level in (quad, top):
+    eco = levels.add_parser("eco", help="the window of an ECO in the spine, with its new cells marked")
+    eco.add_argument("--cells", required=True, help="the new cells, one name a line")
+    eco.add_argument("--margin", type=float, default=10, help="um around the new cells")
+    eco.add_argument("--width", type=int, default=900, help="pixels")
+    eco.add_argument("--text", type=float, default=16, help="label height in pixels")
+    for level in (quad, top, eco):
         level.add_argument("--def", dest="def_file", required=True)
         level.add_argument("--lef", nargs="+", required=True)
         level.add_argument("--out", required=True)
@@ -484,6 +537,8 @@ def main():
     try:
         if args.level == "quad":
             quad_picture(args)
+        elif args.level == "eco":
+            eco_picture(args)
         else:
             top_picture(args)
     except PictureError as error:
