@@ -12,8 +12,8 @@ CI_EARLY_JOBS := 3
 #   8: ci-quad-flow, ci-top-place, ci-top-route, ci-checks
 #   3: ci-bench, ci-quad-early, ci-top-early, ci-eco-bench
 #   4: ci-mutants, ci-quad-checks, ci-eqcheck-top
-# The ECO's layout lanes, ci-eco-flow and ci-eco-checks, join these once the ECO's route closes
-# (runs/eco_conflict_stamp.rst); until then they run by hand.
+# The ECO's layout lanes, ci-eco-flow and ci-eco-checks, join these once the whole ECO has passed its
+# sign-off (runs/eco_conflict_stamp.rst); until then they run by hand.
 CI_LANES := ci-bench ci-mutants ci-quad-flow ci-quad-early ci-quad-checks ci-top-place ci-top-route \
   ci-top-early ci-eqcheck-top ci-checks ci-eco-bench
 
