@@ -291,3 +291,73 @@ held, R3 and R4 concern the flow.
        threads, with the flows at full size through detailed routing.
      - ``ci-lanes-1``: 11 min 47 s from a clean clone, every lane passing
        (README, Building and testing)
+
+Release 1.1 review
+------------------
+
+Release 1.1 adds a cycle counter and a time stamp of the first conflict to the
+configuration space (*Cattail-MIC interface*, Conflict time stamp), as an ECO
+on release 1.0's routed top. The plan for it was reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Stitching the new flops after the ECO's last route and repair leaves
+       their SI and QN nets, and the moved SI pin of an existing flop,
+       unrouted in the GDS, or routed after fill with shift hold never
+       repaired and no free site left. Release 1.0 had +7.4 ps of hold at
+       FF and a 43.5 ps spread of arrivals.
+     - serious
+     - The new flops are scan flops from the start and are stitched as soon
+       as they are placed (``flow/cattail_mic_eco/insert.tcl``), so routing
+       and hold repair, with ``scan_en`` free, see the new scan paths. Fill
+       comes last.
+     - ``eco-scan-check`` on ``eco-route-4``: 19 chains, 36,946 flops
+       shifted through; shift-mode hold in the ECO's sign-off and flat
+       timing not yet run
+   * - E2
+     - "Every release 1.0 cell stays where it is" cannot hold. The free
+       sites are fillers, the changed ``spine_read`` register's read mux
+       and address compares are swept, resized cells move, and each new flop
+       is a new clock sink.
+     - moderate
+     - The ECO's sign-off names the removed and moved cells and the new
+       sinks as frozen exceptions with their reasons, and keeps placement,
+       pins, outline and the H-tree frozen for everything else. 167 flops
+       are added, 38 more than the plan's count, for the byte carries and
+       the stamp's own counter (``runs/eco_conflict_stamp.rst``).
+     - not yet run: the frozen check of the ECO's sign-off
+   * - E3
+     - The ``CONFLICT`` read word came straight from the quadrants'
+       ``cfg_conflict`` pins into the read OR, which grows from seven terms
+       to ten, on the port group of the top's tightest path (+23.5 ps).
+     - moderate
+     - ``CONFLICT`` is read from the new arrival register, so no quadrant
+       pin reaches the read mux. It reads one cycle later than in release
+       1.0, as the specification says.
+     - bench run ``conflict_stamp`` (a conflict at ``S - 6`` is read, one at
+       ``S - 5`` is not); the ``cfg_`` port group before and after is not
+       yet run
+   * - E4
+     - Routing only the new cones does not keep the H-tree and the
+       neighbouring wires, since the router moves neighbours and clock
+       trunks. A detour on the top's worst path (``u_quad3/cfg_rdata[14]``
+       into ``response_rdata``) is not a touched path and would not be
+       repaired.
+     - moderate
+     - The ECO route was to hold every untouched net's wiring and splice
+       the changed nets in. Three attempts of different kinds found too few
+       tracks for the changed nets with every neighbour fixed, so the
+       router may now move neighbours, and the frozen check counts them.
+       The whole top is then timed and repaired in both modes, and the tap
+       report runs again.
+     - open: the hold failed (``eco-held-1`` to ``eco-held-3``,
+       ``runs/eco_conflict_stamp.rst``); the repair, tap report and frozen
+       check of a finished ECO layout are not yet run

@@ -211,6 +211,16 @@ change is not ordered with accesses in flight. A write to a stream's
 ``CTRL`` restarts that stream, and fires around the write use the old or new
 value as *Cattail-MIC interface, Where requests meet* describes.
 
+Release 1.1 adds three read-only registers at ``0x0034`` to ``0x003C``
+(``CONFLICTCYCLE``, ``CONFLICTFIRST`` and ``CYCLE``, *Cattail-MIC
+interface*, Conflict time stamp), which read as zero in release 1.0, and
+``CONFLICT`` reads a conflict one cycle later than before. Software tells
+the releases apart by reading ``CYCLE`` twice. The change is an ECO inside
+the spine: no pin, outline, supply or clock requirement changes. The
+release 1.1 views, and with them the AHB-Lite arcs against their budget,
+are built once the ECO's layout is finished; until then the views of
+release 1.0 stand.
+
 Power
 -----
 

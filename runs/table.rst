@@ -747,6 +747,106 @@ on the SRAM's typical-only model are estimates.
      - not run
      - not read
      - *Cattail-MIC specification*, Quadrant port budgets
+   * - eco-held-1
+     - cattail_mic_eco
+     - held route
+     - not timed
+     - not timed
+     - not timed
+     - not measured
+     - 18,670
+     - not measured
+     - `eco_conflict_stamp.rst`_
+   * - eco-held-2
+     - cattail_mic_eco
+     - held route
+     - not timed
+     - not timed
+     - not timed
+     - not measured
+     - 18,846
+     - not measured
+     - `eco_conflict_stamp.rst`_
+   * - eco-held-3
+     - cattail_mic_eco
+     - held route
+     - not timed
+     - not timed
+     - not timed
+     - not measured
+     - 62,141
+     - not measured
+     - `eco_conflict_stamp.rst`_
+   * - eco-route-1
+     - cattail_mic_eco
+     - ECO route
+     - not timed
+     - not timed
+     - not timed
+     - not measured
+     - 10,831
+     - not measured
+     - `eco_conflict_stamp.rst`_
+   * - eco-route-2
+     - cattail_mic_eco
+     - ECO route
+     - not timed
+     - not timed
+     - not timed
+     - not measured
+     - 5,231
+     - not measured
+     - `eco_conflict_stamp.rst`_
+   * - eco-route-b
+     - cattail_mic_eco
+     - ECO route, three calls
+     - not timed
+     - not timed
+     - not timed
+     - not measured
+     - 10
+     - not measured
+     - `eco_conflict_stamp.rst`_
+   * - eco-route-d
+     - cattail_mic_eco
+     - ECO route, four calls
+     - not timed
+     - not timed
+     - not timed
+     - not measured
+     - 31
+     - not measured
+     - `eco_conflict_stamp.rst`_
+   * - eco-route-e
+     - cattail_mic_eco
+     - ECO route
+     - -574.0
+     - -33877.9
+     - -10.1
+     - not measured
+     - 0
+     - not measured
+     - `eco_conflict_stamp.rst`_
+   * - eco-route-3
+     - cattail_mic_eco
+     - ECO route
+     - -479.7
+     - -28096.0
+     - 5.5
+     - not measured
+     - 0
+     - not measured
+     - `eco_conflict_stamp.rst`_
+   * - eco-repair-2
+     - cattail_mic_eco
+     - ECO repair, global routes
+     - -84.1
+     - -3664.0
+     - 9.8
+     - not measured
+     - not routed
+     - not measured
+     - `eco_conflict_stamp.rst`_
 
 .. _cattail_mic_first_trial.rst: cattail_mic_first_trial.rst
 .. _cattail_mic_regions.rst: cattail_mic_regions.rst
@@ -762,3 +862,4 @@ on the SRAM's typical-only model are estimates.
 .. _link_reset.rst: link_reset.rst
 .. _clean_signoff.rst: clean_signoff.rst
 .. _release.rst: release.rst
+.. _eco_conflict_stamp.rst: eco_conflict_stamp.rst

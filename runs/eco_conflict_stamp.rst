@@ -1,0 +1,218 @@
+Release 1.1 ECO: conflict time stamp (``eco-held-1`` to ``eco-route-4``)
+=========================================================================
+
+Release 1.1 adds ``CYCLE``, ``CONFLICTCYCLE`` and ``CONFLICTFIRST`` to the spine's configuration unit
+(*Cattail-MIC interface*, Conflict time stamp) as an ECO on release 1.0's routed top. This record covers
+the patch, the ECO's first stages and the routing attempts. The quadrant and release 1.0's files are
+untouched: in this checkout ``make top-final quad-final`` rebuilt nothing, and the final DEFs still hash
+to ``54c4086a...`` (top) and ``6815f150...`` (quadrant), as in ``release-1``. That is a check on a build
+folder that ``release-1`` left, not a rebuild from a clean clone, which the release run of 1.1 still has to
+make.
+
+The patch
+---------
+
+``eco/rtl.patch`` changes ``mic_ahb_config`` only. In its first form (commit d3e1421) the counter was a
+32-bit incrementer and the stamp took the counter less 7. Synthesis with the top's own script relaxes the
+array clock to the DMA paths that miss it by 170 ps in synthesis, and made both 18 to 19 gates deep, so
+that once placed they missed setup at SS by 510 and 574 ps (``eco-route-e``). The counter now steps byte
+by byte, with each byte's carry registered a cycle ahead, and the stamp takes a second counter that runs 7
+behind the first, so no carry or subtractor runs through a whole word in one cycle (commit 543d102). The
+behaviour at the ports is the same, and the bench, the unit bench and the mutants were run again on it.
+
+Synthesis of the patched RTL gives 41,274 cells (release 1.0: 40,871) and 11,126 flops (10,959).
+``scripts/eco_cones.py`` compares the two synthesized netlists by register name:
+
+.. code-block:: text
+
+   eco cones: 167 registers added, 32 changed, 0 removed, 538 gates in their cones
+
+The 167 registers are the two counters with their carries (70), the arrival register (32), the stamp
+(32), the first-conflict word (32) and the armed flag. The 32 changed registers are ``spine_read``, whose data cone takes three
+more words and the arrival register in place of the quadrants' pins. Synthesis maps the whole design
+afresh, so 9,196 registers have cones of another structure in the new netlist. They are left as they
+are in the layout, and equivalence of the ECO's netlist with the patched RTL is the proof that no changed
+register was missed. The first step of that proof, the patched RTL against its synthesis, passes
+(``eqcheck-eco``: 5,052 points, 13 s).
+
+On the RTL of commit 543d102 the patched bench passes ``signoff run --only lock,design,bench`` (11 runs,
+65 s), coverage (3 of 3) and mutants (2 of 2 items, 687 s; the two survivors are release 1.0's, listed in
+``tb/README.rst``), and the model's 47 unit tests pass. The unit bench of the counter's wrap passes 73
+checks, and fails 16 of them with the stamp's offset set to 6 (``make eco-stamp-unit``,
+``eco-stamp-unit-bad``). The bench's 40 mutants of the new logic, drawn by hand while it was written, were
+all caught. Two of them (``access_write`` or ``hit_conflict`` of the arm condition stuck at 1) are caught
+only by a clearing write cut by a fabric reset, where the specification allows the stamp to arm or not
+and the bench relies on the outcome that the RTL gives; this is listed as a weakness of the bench.
+
+Insertion
+---------
+
+The insert stage copies the 705 cells of the cones into release 1.0's final database, sweeps 110 cells of
+the old read word and its address compares once nothing reads them, hangs the new flops on 18 leaves of
+the spine's array-clock tree (at most 16 new loads a leaf and a scan-enable net) and stitches the 167 new
+scan flops into the chain of the configuration register nearest to them, before anything is routed
+(finding E1).
+
+.. code-block:: text
+
+   eco: 705 cells added, 110 swept
+   eco: cells placed 9.0 um from their first places on average, 28.4 um at most
+   eco: new flops on 18 clock leaves
+   eco: 167 flops stitched after u_ahb.u_config.cfg_write\[1\]$_SDFFE_PP0P_, before u_return_west.ret_rdata\[245\]$_DFF_P_
+
+Routing decided where the cells go
+----------------------------------
+
+The spine over the configuration unit is only about 35% full of cells, but its wires are the densest of
+the block (3,000 to 4,000 um of M2 to M7 wire in each 10 x 5 um bin, against 1,500 to 2,000 north of the
+unit). Every attempt below routes the same 832 changed nets of the insert stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placement of the new cells
+     - Route
+     - Result
+   * - ``eco-held-1``
+     - legalizer, beside the configuration unit
+     - every other net held as fixed wiring, changed nets routed in a session of their own
+     - 739 shorts before routing (flops draw on M2 under existing wires); the global route of that
+       session did not see the held wires; 18,670 router violations, and the router stopped after its
+       first iteration
+   * - ``eco-held-2``
+     - as above
+     - held, with the global routes of the main session
+     - 18,846 violations after the first iteration
+   * - ``eco-held-3``
+     - every new cell in sites free of M1 and M2 wires (35 um from its first place on average)
+     - held
+     - the held layout checks clean apart from the 834 open nets, but the router left 62,141
+       violations, 49,245 of them between changed nets: with every neighbour fixed there are not enough
+       tracks for them
+   * - ``eco-route-1``
+     - legalizer, beside the configuration unit
+     - changed nets routed, the router free to move neighbours
+     - 19,511 violations after the first iteration, 10,831 when the router stopped
+   * - ``eco-route-2``
+     - flops in sites free of M2 wires, gates anywhere free (10.7 um on average)
+     - as above, up to 40 minutes
+     - 5,231 violations left; 6,014 nets that the ECO did not touch were routed anew
+   * - ``eco-route-b``
+     - as above, first places drawn into a window north of the unit (215 to 265 by 100 to 128 um)
+     - as above, three calls
+     - 135, 14 and 10 violations left, all within 3 um of x = 217 um
+   * - ``eco-route-d``
+     - window 222 to 272 by 100 to 128 um
+     - as above, four calls
+     - 44, 31, 31 and 31 violations left; stopped
+   * - ``eco-route-e``
+     - window 280 to 320 by 95 to 130 um, east of the unit, where the spine carries a third to a half of
+       the wire over the unit (4 threads)
+     - as above
+     - closed in the first call (0 violations, 9 min 23 s), but setup -574 ps at SS: the counter's
+       incrementer and the stamp's subtractor were 18 and 19 gates deep, and the new flops' scan enable,
+       shared with one configuration register's, rose in 460 ps against the 320 ps limit
+   * - ``eco-route-3``
+     - RTL of commit 543d102 (705 cells), the same window, at most 16 new loads on a clock leaf or a scan
+       enable net (18 leaves)
+     - as above
+     - closed in the first call (0 violations, 31 min); setup -479.7 ps and hold +5.5 ps at SS in the
+       flow's timing
+
+Holding every untouched net's wiring (finding E4) failed in three attempts of different kinds: the
+changed nets need tracks that only moving some neighbours frees. The ECO route therefore lets the router
+move neighbours, and the frozen check's ``nets_rerouted`` counts them. Where the new cells go decides
+whether the route closes: beside the configuration unit it did not in four placements, in the window east
+of it it did twice.
+
+Timing
+------
+
+In ``eco-route-3`` every failing end is in the new logic. The worst is the stamp's counter, an 8-bit
+step of 12 gates at 60 to 115 ps each: synthesis maps the new logic for area, since the top's array clock is
+relaxed by the DMA paths that miss it in synthesis, and the copied cells are x1 cells of RVT on wires of up
+to 30 um.
+
+.. code-block:: text
+
+   Startpoint: u_ahb.u_config.stamp_count[8]$_SDFF_PP1_
+   Endpoint: u_ahb.u_config.stamp_count[14]$_SDFF_PP1_
+        4   12.85  204.68  179.39  605.86 ^ u_ahb.u_config.stamp_count[8]$_SDFF_PP1_/QN (SDFHx1_ASAP7_75t_R)
+        ...  12 gates ...
+                   121.95    4.15 1544.40 ^ u_ahb.u_config.stamp_count[14]$_SDFF_PP1_/D (SDFHx1_ASAP7_75t_R)
+                                 -479.67   slack (VIOLATED)
+
+The repair stage then repaired 188 failing ends on the routed layout (``eco-repair-1``, and
+``eco-repair-2`` without cell moves, re-placement or clock-tree changes, which gave the same counts): it
+added 2,149 buffers and 6 hold buffers across the whole die, not only beside the new logic, and resized
+355 cells, so that 639 of release 1.0's cells changed and 4,703 nets would have been routed again. Setup
+came to -84.1 ps on the global routes. That is far from a frozen top, so the repaired layout was not
+routed. The first places were also clamped into the window cell by cell, which lined the gates up on its
+west edge; the insert stage now shifts and scales them into the window as a whole.
+
+The committed flow (``eco-route-4``)
+------------------------------------
+
+``make eco-final eco-gds`` at commit 115b9a7 (its one later change to ``insert.tcl`` is a comment) ran
+every stage in 12 min on 4 threads. The new cells now sit in one cluster in the window, and the repair
+holds every release 1.0 cell as it is (``setDoNotTouch``), so that it sizes and buffers only the new logic
+and the nets that feed it.
+
+.. code-block:: text
+
+   eco: 705 cells added, 110 swept
+   eco: cells placed 1.6 um from their first places on average, 7.0 um at most
+   eco: new flops on 13 clock leaves
+   eco: wires of 5 of 932 changed nets taken up
+   eco: route call 1 leaves 0 violations                      (89 s)
+   eco repair: 64376 cells of release 1.0 held
+   eco repair: 602 cells added, 777 cells changed, 1130 nets to route
+   eco: route call 1 leaves 0 violations                      (18 s)
+   eco fill: 110 release 1.0 cells removed, 0 changed
+   eco fill: 1307 cells new or changed, 1396081 fillers restored, 11391 removed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, flow's timing at SS
+     - Release 1.0 (``release-1``)
+     - ECO, routed (``eco-route-4``)
+     - ECO, repaired and routed
+   * - Setup WNS
+     - +28.7 ps
+     - -309.2 ps (``spine_read`` from ``access_word``)
+     - -1.6 ps (``access_word[7]`` into ``cfg_wdata[52]``, release 1.0's path)
+   * - Hold WNS
+     - +9.1 ps
+     - +9.1 ps
+     - +9.1 ps
+   * - Router markers
+     - 0
+     - 0
+     - 0
+   * - Tap arrivals (late, SS)
+     - 200.9 to 201.2 ps, spread 0.3 ps
+     -
+     - 201.0 to 202.9 ps, spread 1.8 ps (limit 15 ps)
+   * - Cells (without fill and taps)
+     - 60,748
+     -
+     - 61,945 (+705 cones, +602 repair, -110 swept)
+
+The last miss is on one of release 1.0's paths: ``access_word[7]`` now also feeds the new read mux 60 um
+east, and the repair may buffer that net but not resize release 1.0's driver. The east taps arrive 1 to
+1.7 ps later than before, since the spine's branch of the H-tree took 167 more sinks. The frozen table
+lists the 110 swept cells and the 11,391 fillers whose sites the new cells took
+(``signoff/cattail_mic_eco.frozen.toml``, ``make eco-frozen-check`` passes). ``eqcheck-eco`` proves the
+patched RTL equal to its synthesis (5,052 points, 9 s) and that synthesis equal to the ECO's routed
+netlist (27,464 points, 8 s), so no changed register was left out. ``make eco-scan-check`` shifts through
+every chain of the ECO's layout (19 chains, 36,946 flops, the longest 4,605, 23 s; release 1.0 had
+36,779), and ``make eco-reset-x-check`` passes on the patched RTL.
+
+.. image:: cattail_mic_eco_route.png
+   :width: 420
+
+The ECO's window after the repaired route of ``eco-route-4`` (``scripts/layout_picture.py eco`` on
+``repaired.def``): the 705 cells of the cones, flops red and gates orange, among release 1.0's cells (blue)
+and wires (grey). The repair's buffers are not marked.
