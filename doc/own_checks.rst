@@ -7,6 +7,12 @@ of the specification's targets span both levels or are not measured by sign-off 
 checks them with short scripts of its own. Each runs from ``mk/own.mk``, reads what the final layouts and
 the two whole sign-off runs leave behind, and fails on anything it cannot read.
 
+Release 1.1's ECO top is checked the same way: ``make eco-checks`` runs every check of ``own-checks`` with
+the ECO's final layout and its whole sign-off run (``build/signoff/cattail_mic_eco``) in place of the top's,
+writing to ``build/own_eco``, then the scan shift of the ECO's layout (``eco-scan-check``) and the reset
+check on the patched RTL (``eco-reset-x-check``). ``make eco-port-groups`` gives the port-group table of
+the ECO's top, for the ``cfg_`` group before and after.
+
 .. list-table::
    :header-rows: 1
 

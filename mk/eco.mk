@@ -170,7 +170,7 @@ eco-checks:
 # fails when the committed table no longer matches the layout
 ECO_FROZEN := signoff/cattail_mic_eco.frozen.toml
 ECO_FROZEN_ARGS = --start build/cattail_mic/final.def --removed $(ECO_LAYOUT)/cells_removed.txt \
-  --fillers $(ECO_LAYOUT)/fillers_removed.txt --changed $(ECO_LAYOUT)/cells_changed.txt \
+  --changed $(ECO_LAYOUT)/cells_changed.txt \
   --sinks 'u_ahb.u_config.cycle_*' --sinks 'u_ahb.u_config.conflict_seen*' --sinks 'u_ahb.u_config.stamp_*' \
   --out $(ECO_FROZEN)
 

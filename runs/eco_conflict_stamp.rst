@@ -203,8 +203,9 @@ and the nets that feed it.
 The last miss is on one of release 1.0's paths: ``access_word[7]`` now also feeds the new read mux 60 um
 east, and the repair may buffer that net but not resize release 1.0's driver. The east taps arrive 1 to
 1.7 ps later than before, since the spine's branch of the H-tree took 167 more sinks. The frozen table
-lists the 110 swept cells and the 11,391 fillers whose sites the new cells took
-(``signoff/cattail_mic_eco.frozen.toml``, ``make eco-frozen-check`` passes). ``eqcheck-eco`` proves the
+(``signoff/cattail_mic_eco.frozen.toml``) lists the 110 swept cells, among them release 1.0's hold
+buffers on the old read word, and the new flops as clock sinks. It listed the 11,391 fillers that the new
+cells displaced as well, until ``eco-signoff-1`` showed that the frozen check does not count fillers. ``eqcheck-eco`` proves the
 patched RTL equal to its synthesis (5,052 points, 9 s) and that synthesis equal to the ECO's routed
 netlist (27,464 points, 8 s), so no changed register was left out. ``make eco-scan-check`` shifts through
 every chain of the ECO's layout (19 chains, 36,946 flops, the longest 4,605, 23 s; release 1.0 had

@@ -2,8 +2,10 @@
 """The [frozen] table of the ECO's sign-off, from the lists that the ECO's layout stages write.
 
 Release 1.0's cells that the ECO takes away or changes are named one by one: the cells removed (the gates
-swept with the old read word), the fillers whose sites new or repaired cells took, and every cell that
-repair resized or moved. The new flops are named by their registers, as new sinks of the array clock.
+swept with the old read word) and every cell that repair resized or moved. The new flops are named by
+their registers, as new sinks of the array clock. Fillers are not listed, since the frozen check does not
+count them: with the 11,391 fillers that the new cells displaced listed, eco-signoff-1 failed on names
+that match no change.
 """
 
 import argparse
@@ -29,7 +31,6 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--start", required=True, help="release 1.0's final DEF, as the check reads it")
     parser.add_argument("--removed", required=True, help="release 1.0 cells that the ECO removed")
-    parser.add_argument("--fillers", required=True, help="fillers that the fill stage did not put back")
     parser.add_argument("--changed", required=True, help="release 1.0 cells that the ECO resized or moved")
     parser.add_argument("--sinks", action="append", default=[], help="name pattern of the new flops")
     parser.add_argument("--out", required=True)
@@ -37,7 +38,6 @@ def main():
     args = parser.parse_args()
 
     swept = names(args.removed)
-    fillers = names(args.fillers)
     changed = names(args.changed)
     lines = [HEADER, "[frozen]", f'start = "{args.start}"',
              'keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]', "except = ["]
@@ -47,12 +47,10 @@ def main():
     lines += [f"  {quoted(name)}," for name in swept]
     lines.append(f"  # {len(changed)} cells that the ECO's timing repair resized or moved")
     lines += [f"  {quoted(name)}," for name in changed]
-    lines.append(f"  # {len(fillers)} fillers whose sites the new and repaired cells took")
-    lines += [f"  {quoted(name)}," for name in fillers]
     lines.append("]")
-    lines.append('reason = "the ECO adds the conflict time stamp beside the configuration unit: its flops are new '
-                 'clock sinks on the spine\'s leaves, the old read word\'s gates are swept, repair resizes or moves '
-                 'the cells listed, and the new cells take sites that fillers held"')
+    lines.append('reason = "the ECO adds the conflict time stamp in the spine: its flops are new clock sinks on the '
+                 'spine\'s leaves, the old read word\'s gates are swept, and repair resizes or moves the cells '
+                 'listed"')
     text = "\n".join(lines) + "\n"
     out = Path(args.out)
     if args.check:
@@ -62,7 +60,7 @@ def main():
         print(f"{out} matches the ECO's layout")
         return 0
     out.write_text(text)
-    print(f"eco frozen: {len(swept)} swept, {len(changed)} changed, {len(fillers)} fillers, {len(args.sinks)} sink patterns")
+    print(f"eco frozen: {len(swept)} removed, {len(changed)} changed, {len(args.sinks)} sink patterns")
     return 0
 
 
