@@ -3,11 +3,10 @@ Release 1.1 ECO: conflict time stamp (``eco-held-1`` to ``eco-route-4``)
 
 Release 1.1 adds ``CYCLE``, ``CONFLICTCYCLE`` and ``CONFLICTFIRST`` to the spine's configuration unit
 (*Cattail-MIC interface*, Conflict time stamp) as an ECO on release 1.0's routed top. This record covers
-the patch, the ECO's first stages and the routing attempts. The quadrant and release 1.0's files are
-untouched: in this checkout ``make top-final quad-final`` rebuilt nothing, and the final DEFs still hash
-to ``54c4086a...`` (top) and ``6815f150...`` (quadrant), as in ``release-1``. That is a check on a build
-folder that ``release-1`` left, not a rebuild from a clean clone, which the release run of 1.1 still has to
-make.
+the patch, the ECO's stages and the routing attempts. The quadrant and release 1.0's files are untouched,
+and ``make`` still rebuilds release 1.0 byte for byte: in ``ci-lanes-4``, from a clean clone of commit
+a62ba12 with an empty build folder, the final DEFs of the top and the quadrant hash to ``54c4086a...`` and
+``6815f150...``, as in ``release-1``.
 
 The patch
 ---------
@@ -205,11 +204,58 @@ east, and the repair may buffer that net but not resize release 1.0's driver. Th
 1.7 ps later than before, since the spine's branch of the H-tree took 167 more sinks. The frozen table
 (``signoff/cattail_mic_eco.frozen.toml``) lists the 110 swept cells, among them release 1.0's hold
 buffers on the old read word, and the new flops as clock sinks. It listed the 11,391 fillers that the new
-cells displaced as well, until ``eco-signoff-1`` showed that the frozen check does not count fillers. ``eqcheck-eco`` proves the
-patched RTL equal to its synthesis (5,052 points, 9 s) and that synthesis equal to the ECO's routed
+cells displaced as well, until ``eco-signoff-1`` showed that the frozen check does not count fillers.
+With them taken out, sign-off's frozen check passes on ``eco-route-4`` (``eco-frozen-2``: 7 of 7 items;
+ports, pins, pin order, outline, placement and clock tree kept) and gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``eco-route-4``
+     - Goal
+   * - ``cells_added``
+     - 1,307 (705 of the cones, 602 of the repair)
+     - at most 776: missed, the repair added 85% of the cones' size where 10% was allowed
+   * - ``cells_removed``
+     - 110
+     - none set
+   * - ``cells_resized``, ``cells_moved``
+     - 0 and 0
+     - at most 100 moved: met
+   * - ``nets_rerouted``
+     - 2,761, where the two routes listed 932 and 1,130 changed nets
+     - none set; finding E4 wanted the changed nets alone
+
+``eqcheck-eco`` proves the patched RTL equal to its synthesis (5,052 points, 9 s) and that synthesis equal to the ECO's routed
 netlist (27,464 points, 8 s), so no changed register was left out. ``make eco-scan-check`` shifts through
 every chain of the ECO's layout (19 chains, 36,946 flops, the longest 4,605, 23 s; release 1.0 had
 36,779), and ``make eco-reset-x-check`` passes on the patched RTL.
+
+The ``cfg_`` port group at the top (finding E3), from ``make port-groups`` on release 1.0's layouts and
+``make eco-port-groups`` on ``eco-route-4``, in the flow's timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cfg_`` at the top
+     - Release 1.0
+     - ECO
+   * - Inputs of the quadrants (``cfg_valid``, ``cfg_addr``, ``cfg_wdata``), setup at SS
+     - +122.89 ps
+     - +95.65 ps
+   * - Outputs of the quadrants (``cfg_rdata``, ``cfg_conflict``), setup at SS
+     - +28.70 ps (``u_quad3/cfg_rdata[14]`` into ``response_rdata[14]``)
+     - +23.13 ps (the same path)
+   * - Inputs, hold at FF
+     - +64.79 ps
+     - +65.41 ps
+   * - Outputs, hold at FF
+     - +64.11 ps
+     - +77.94 ps
+
+No quadrant pin reaches the read mux any more. The worst output path is the same as in release 1.0 and
+has 5.6 ps less slack; the cause was not traced.
 
 .. image:: cattail_mic_eco_route.png
    :width: 420

@@ -747,6 +747,16 @@ on the SRAM's typical-only model are estimates.
      - not run
      - not read
      - *Cattail-MIC specification*, Quadrant port budgets
+   * - ci-lanes-4
+     - both
+     - make ci from a clean clone of a62ba12 (bash .ci/run, empty HOME), eleven lanes with release 1.1's ci-eco-bench all pass in 24 min 42 s, at the lowest priority beside eco-signoff-1
+     - +0.0 quadrant, +28.7 top (flow)
+     - 0
+     - +1.4, +9.1
+     - 0
+     - 0
+     - 5140.5, 9319.2
+     - README, Building and testing
    * - eco-held-1
      - cattail_mic_eco
      - held route
