@@ -257,6 +257,79 @@ The ``cfg_`` port group at the top (finding E3), from ``make port-groups`` on re
 No quadrant pin reaches the read mux any more. The worst output path is the same as in release 1.0 and
 has 5.6 ps less slack; the cause was not traced.
 
+Sign-off of ``eco-route-4`` (``eco-signoff-1``)
+-----------------------------------------------
+
+``signoff run signoff/cattail_mic_eco.toml -j 8`` on the ECO's layout at commit 115b9a7, from 02:42 UTC,
+beside ``ci-lanes-4`` at the lowest priority. Its lines, as far as the run had come when this was
+written (1 h 54 min in):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 1 s
+   PASS  size         2 of 2 items passed, 87 s
+   PASS  structure    7 of 7 items passed, 91 s
+   PASS  design       14 of 14 items passed, 103 s
+   PASS  bench        15 of 15 items passed, 137 s
+   PASS  equiv        6 of 6 items passed, 186 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  coverage     3 of 3 items passed, 322 s
+   PASS  crossings    6 of 6 items passed, 426 s
+   PASS  rtl          6 of 6 items passed, 451 s
+   FAIL  frozen       6 of 7 items passed, 561 s
+   PASS  placement    4 of 4 items passed, 614 s
+   PASS  gatesim      22 of 22 items passed, 690 s
+   PASS  mutants      2 of 2 items passed, 944 s
+   PASS  grid         7 of 7 items passed, 2802 s
+   PASS  parasitics   3 of 3 items passed, 3284 s
+   PASS  electrical   13 of 13 items passed, 3286 s
+   PASS  slack        48 of 48 items passed, 3289 s
+   PASS  macros       7 of 7 items passed, 3291 s
+   PASS  corners      11 of 11 items passed, 3292 s
+   PASS  lvs          7 of 7 items passed, 3844 s
+   PASS  drc          3 of 3 items passed, 6176 s
+
+The frozen check failed only on the 11,391 filler names of the table's first form, which match no
+change; the table without them passes (``eco-frozen-2`` above). Slack passes at every mode and corner
+although the flow's own timing read -1.6 ps. The checks routing, power, ir, clocks, sdc, constrained,
+exceptions, levels, goals, faults and record had not answered when this landed, so they are not
+passed: the run was stopped before the stop of the session, and the goal on ``cells_added`` is known to
+fail (``signoff/pending``).
+
+Own checks on ``eco-route-4``
+-----------------------------
+
+``make eco-own-checks`` on the ECO's layout and the parasitics and netlist of ``eco-signoff-1``, against
+release 1.0's figures of ``release-1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.0
+     - ECO
+   * - ``own-timing``, flat over both levels: setup at SS, hold at FF (func)
+     - +23.2 ps, +7.4 ps
+     - +3.5 ps, +7.4 ps (shift: +253.4 ps and +7.4 ps)
+   * - ``own-clock``, array clock at SS: registers, insertion, skew
+     - 34,822, 475.9 ps, 63.3 ps
+     - 34,989, 476.0 ps, 59.7 ps (FF: 303.1 and 40.1 ps)
+   * - ``own-taps``, spread on sign-off's extraction
+     - 1.9 ps
+     - 3.3 ps (201.6 to 205.0 ps late at SS)
+   * - ``own-slvt``, top
+     - 9.2%
+     - 9.8%
+   * - ``own-hold``, top
+     - 1.66%
+     - 1.63%
+   * - ``own-top-layout``, ``own-quad-layout``, ``own-reset-paths``
+     - pass
+     - pass
+   * - ``own-ir``
+     - 2.00% at most over both levels
+     - could not run: it reads the whole run's ``report.json``, which the sign-off run had not written yet
+
 .. image:: cattail_mic_eco_route.png
    :width: 420
 

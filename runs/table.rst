@@ -747,6 +747,36 @@ on the SRAM's typical-only model are estimates.
      - not run
      - not read
      - *Cattail-MIC specification*, Quadrant port budgets
+   * - eco-route-4
+     - cattail_mic_eco
+     - the committed ECO flow at 115b9a7 through fill (flow timing after repair and route)
+     - -1.6
+     - -1.6
+     - +9.1
+     - 0
+     - 0
+     - 9473.2
+     - `eco_conflict_stamp.rst`_
+   * - eco-signoff-1
+     - cattail_mic_eco
+     - whole sign-off of eco-route-4, stopped after 20 passes (slack 48 of 48, drc, lvs) and frozen failing on filler names; 11 checks unanswered
+     - sign-off slack passes
+     - not measured
+     - sign-off slack passes
+     - not measured
+     - drc passes
+     - 9473.2
+     - `eco_conflict_stamp.rst`_
+   * - eco-frozen-2
+     - cattail_mic_eco
+     - frozen check of eco-route-4 with the table without fillers: passes; cells added 1,307, removed 110, moved and resized 0, nets rerouted 2,761
+     - not timed
+     - not timed
+     - not timed
+     - not measured
+     - not measured
+     - 9473.2
+     - `eco_conflict_stamp.rst`_
    * - ci-lanes-4
      - both
      - make ci from a clean clone of a62ba12 (bash .ci/run, empty HOME), eleven lanes with release 1.1's ci-eco-bench all pass in 24 min 42 s, at the lowest priority beside eco-signoff-1
