@@ -261,8 +261,8 @@ Sign-off of ``eco-route-4`` (``eco-signoff-1``)
 -----------------------------------------------
 
 ``signoff run signoff/cattail_mic_eco.toml -j 8`` on the ECO's layout at commit 115b9a7, from 02:42 UTC,
-beside ``ci-lanes-4`` at the lowest priority. Its lines, as far as the run had come when this was
-written (1 h 54 min in):
+beside ``ci-lanes-4`` at the lowest priority. It was stopped after 2 h 8 min, during a one-thread
+timing audit of the functional mode at SS that had run for 32 min. Its lines up to then:
 
 .. code-block:: text
 
@@ -292,9 +292,8 @@ written (1 h 54 min in):
 The frozen check failed only on the 11,391 filler names of the table's first form, which match no
 change; the table without them passes (``eco-frozen-2`` above). Slack passes at every mode and corner
 although the flow's own timing read -1.6 ps. The checks routing, power, ir, clocks, sdc, constrained,
-exceptions, levels, goals, faults and record had not answered when this landed, so they are not
-passed: the run was stopped before the stop of the session, and the goal on ``cells_added`` is known to
-fail (``signoff/pending``).
+exceptions, levels, goals, faults and record had not answered when the run was stopped, so they are
+not passed, and the goal on ``cells_added`` is known to fail (``signoff/pending``).
 
 Own checks on ``eco-route-4``
 -----------------------------
