@@ -4,10 +4,7 @@
 source [file join [file dirname [info script]] .. common setup.tcl]
 
 set ::clock_tree_built 1
-read_kit
-read_db $::env(ECO_FROM)
-read_constraints
-set_wires
+restore_stage [file rootname [file tail $::env(ECO_FROM)]]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
