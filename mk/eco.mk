@@ -33,13 +33,16 @@ $(ECO_SRC)/applied.txt: $(ECO_OUT)/src.hash
 	  echo $$patch; done > $@.tmp
 	mv $@.tmp $@
 
-# Synthesis of the patched RTL, with the top's own script and constraints
+# Synthesis of the patched RTL, with the top's own script and constraints and the synthesis-only lines of
+# ECO_SYNTH_SDC (the DMA engine's paths, which would relax the array clock for the new logic)
+ECO_SYNTH_SDC := constraints/cattail_mic_eco.synth.sdc
 $(ECO_OUT)/synth/inputs.hash: $(ECO_SRC)/applied.txt FORCE
-	$(call content_hash,$(TOOLS_ID) $(KIT_LIBS_SS),$(ECO_RTL) $(TOP_FUNC_SDC) $(TOP_SYNTH_SCRIPT) $(QUAD_VIEWS)/mic_quad.lib)
+	$(call content_hash,$(TOOLS_ID) $(KIT_LIBS_SS),$(ECO_RTL) $(TOP_FUNC_SDC) $(ECO_SYNTH_SDC) $(TOP_SYNTH_SCRIPT) $(QUAD_VIEWS)/mic_quad.lib)
 
 $(ECO_OUT)/synth/cattail_mic.v: $(ECO_OUT)/synth/inputs.hash
 	printf '%s\n' $(abspath $(ECO_RTL)) > $(@D)/files.f
-	SYNTH_LIBS="$(TOP_LIBS)" $(SYNTH_RUN) $(TOP_SYNTH_SCRIPT) $(@D) $(TOP_FUNC_SDC) $(@D)/files.f > $(@D)/synth.log 2>&1 \
+	cat $(TOP_FUNC_SDC) $(ECO_SYNTH_SDC) > $(@D)/synth.sdc
+	SYNTH_LIBS="$(TOP_LIBS)" $(SYNTH_RUN) $(TOP_SYNTH_SCRIPT) $(@D) $(@D)/synth.sdc $(@D)/files.f > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	cat $(@D)/counts.rpt
 

@@ -100,13 +100,23 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "NONSEQ and SEQ are served alike and IDLE and BUSY alike, so only HTRANS[1] is decoded"
 
-# The ECO's own targets, from the patch's synthesized size (runs/eco_conflict_stamp.rst): the 705 cells of
-# the new and changed registers' cones and up to 10% more for repair, and at most 100 release 1.0 cells
-# resized or moved. Goals on cells_removed and nets_rerouted follow from the first finished ECO layout.
+# The ECO's own targets, from the patch's synthesized size (runs/eco_conflict_stamp.rst, Goals): the 643
+# cells of the new and changed registers' cones and up to 10% more for repair; the 110 cells of release
+# 1.0's read word that only the changed registers' old cones used; no release 1.0 cell moved, since all
+# are held; and only the nets that the ECO's cells connect to rerouted (finding E4): the 868 nets that the
+# insert stage changed and the 878 that the repair changed, 1,746 at most.
 [[goal]]
 figure = "cells_added"
-max = 776
+max = 707
+
+[[goal]]
+figure = "cells_removed"
+max = 110
 
 [[goal]]
 figure = "cells_moved"
-max = 100
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1746

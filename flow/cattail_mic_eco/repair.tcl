@@ -36,6 +36,18 @@ repair_timing -hold -hold_margin 3
 foreach inst $released {
   $inst setDoNotTouch 0
 }
+# The repair's own legalizing of its buffers can still shift a held cell by a site (one cell with the
+# patch's delay synthesis, eco-cells-3): every release 1.0 cell goes back to where it was, so that only new
+# cells move in the legalizer below
+set put_back 0
+foreach inst $released {
+  lassign [dict get $before [$inst getName]] x y
+  if {[list {*}[$inst getLocation]] ne [list $x $y]} {
+    $inst setLocation $x $y
+    incr put_back
+  }
+}
+puts "eco repair: $put_back release 1.0 cells put back where they were"
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
