@@ -164,7 +164,7 @@ eco-port-groups:
 	  PORT_TOP_NETLIST=$(ECO_LAYOUT)/final.v PORT_GROUPS_OUT=$(BUILD)/own_eco/port_groups
 
 eco-checks:
-	@failed=""; for step in eco-own-checks eco-scan-check eco-reset-x-check; do \
+	@failed=""; for step in eco-own-checks eco-scan-check eco-reset-x-check port-groups eco-port-groups; do \
 	  echo "== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 	if [ -n "$$failed" ]; then echo "eco-checks failed:$$failed"; exit 1; fi; \
 	echo "eco-checks: every check passed"

@@ -13,7 +13,7 @@ SIGNOFF_TOP_JOBS ?= 7
 SIGNOFF_RELEASE ?=
 SIGNOFF_FLAGS := $(if $(SIGNOFF_RELEASE),--release,--record)
 
-.PHONY: signoff signoff-quad signoff-top signoff-eco signoff-tops
+.PHONY: signoff signoff-quad signoff-top signoff-eco signoff-tops signoff-quad-layouts
 
 signoff-quad:
 	$(MAKE) quad-final quad-gds quad-abstract
@@ -37,8 +37,17 @@ signoff-tops:
 	wait $$top || code=1; wait $$eco || code=1; \
 	tail -2 $(BUILD)/signoff/cattail_mic.out $(BUILD)/signoff/cattail_mic_eco.out; exit $$code
 
+# The quadrant's layout first; then its sign-off run beside the two tops' layouts, which read its views but not
+# its run
+signoff-quad-layouts:
+	$(MAKE) quad-final quad-gds quad-abstract
+	@mkdir -p $(BUILD)/signoff; code=0; \
+	$(MAKE) --no-print-directory top-final top-gds eco-final eco-gds > $(BUILD)/signoff/layouts.out 2>&1 & layouts=$$!; \
+	$(MAKE) --no-print-directory signoff-quad || code=1; \
+	wait $$layouts || { code=1; echo "layouts of the tops failed:"; tail -20 $(BUILD)/signoff/layouts.out; }; exit $$code
+
 signoff:
-	@failed=""; for step in signoff-quad signoff-tops own-checks scan-check reset-x-check eco-checks; do \
+	@failed=""; for step in signoff-quad-layouts signoff-tops own-checks scan-check reset-x-check eco-checks; do \
 	  echo "== $$step $$(date -u +%H:%M:%S)"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and every own check passed"
