@@ -1,4 +1,4 @@
-# Hand-off views of both levels for chip integration, from the routed databases of the flow and the parasitics of
+# Hand-off views of both levels for chip integration (release 1.0), and of release 1.1's top, from the routed databases of the flow and the parasitics of
 # each level's whole sign-off run. Nothing here runs a stage of the flow: the inputs must exist.
 
 HANDOFF_SOURCE ?= $(BUILD)
@@ -6,7 +6,7 @@ HANDOFF_SIGNOFF ?= $(HANDOFF_SOURCE)/signoff
 HANDOFF_OUT ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(HANDOFF_OUT)/work
 HANDOFF_THREADS ?= 2
-HANDOFF_LEVELS := mic_quad cattail_mic
+HANDOFF_LEVELS ?= mic_quad cattail_mic
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_QUADS := u_quad0 u_quad1 u_quad2 u_quad3
@@ -26,17 +26,26 @@ HANDOFF_INPUTS_mic_quad = $(HANDOFF_DB_mic_quad) $(HANDOFF_DEF_mic_quad) $(call 
 HANDOFF_INPUTS_cattail_mic = $(HANDOFF_DB_cattail_mic) $(HANDOFF_DEF_cattail_mic) $(call handoff_spefs,cattail_mic) \
   $(call handoff_spefs,mic_quad)
 
-# The top links the quadrant's hand-off netlist and LEF, and merges its GDS
+# The top links the quadrant's hand-off netlist and LEF, and merges its GDS. Release 1.1 takes them from release
+# 1.0's hand-off, since the ECO leaves the quadrant as it is.
+HANDOFF_QUAD_WORK ?= $(HANDOFF_WORK)/mic_quad
+HANDOFF_QUAD_OUT ?= $(HANDOFF_OUT)/mic_quad
 HANDOFF_LEFS_mic_quad = $(KIT_LEFS)
-HANDOFF_LEFS_cattail_mic = $(KIT_LEFS) $(HANDOFF_WORK)/mic_quad/mic_quad.lef
+HANDOFF_LEFS_cattail_mic = $(KIT_LEFS) $(HANDOFF_QUAD_WORK)/mic_quad.lef
 HANDOFF_NETLISTS_mic_quad = $(HANDOFF_WORK)/mic_quad/mic_quad.v
-HANDOFF_NETLISTS_cattail_mic = $(HANDOFF_WORK)/mic_quad/mic_quad.v $(HANDOFF_WORK)/cattail_mic/cattail_mic.v
+HANDOFF_NETLISTS_cattail_mic = $(HANDOFF_QUAD_WORK)/mic_quad.v $(HANDOFF_WORK)/cattail_mic/cattail_mic.v
 handoff_block_spefs_mic_quad =
 handoff_block_spefs_cattail_mic = $(foreach quad,$(HANDOFF_QUADS),$(quad) $(call handoff_spef,mic_quad,$(1)))
 HANDOFF_BLOCK_GDS_mic_quad =
-HANDOFF_BLOCK_GDS_cattail_mic = $(HANDOFF_WORK)/mic_quad/layout.gds
+HANDOFF_BLOCK_GDS_cattail_mic = $(HANDOFF_QUAD_WORK)/layout.gds
 HANDOFF_BLOCKS_mic_quad =
 HANDOFF_BLOCKS_cattail_mic = mic_quad
+
+# Release 1.1: the ECO's top, from its final database and its own sign-off run's parasitics, in a folder of its
+# own; its quadrant is release 1.0's, whose views it links and merges unchanged
+HANDOFF_WITH_ECO ?= 1
+HANDOFF_ECO_OUT ?= $(HANDOFF_OUT)/release-1.1
+HANDOFF_ECO_LAYOUT ?= $(HANDOFF_SOURCE)/eco/layout
 
 # Port groups whose arcs the models must carry, by mode
 HANDOFF_GROUPS_mic_quad_func := slot_ req_in_ req_out_ bank_ ret_ dma_ cfg_ rst_n
@@ -67,6 +76,11 @@ $(HANDOFF_WORK)/% $(HANDOFF_OUT)/%: PNR_THREADS := $(HANDOFF_THREADS)
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_OUT)/$(level)/MANIFEST)
 	@for level in $(HANDOFF_LEVELS); do cat $(HANDOFF_WORK)/$$level/liberty.rpt; done
 	@echo "handoff: views of $(HANDOFF_LEVELS) in $(HANDOFF_OUT)"
+	$(if $(HANDOFF_WITH_ECO),+$(MAKE) --no-print-directory handoff HANDOFF_WITH_ECO= HANDOFF_LEVELS=cattail_mic \
+	  HANDOFF_OUT=$(HANDOFF_ECO_OUT) HANDOFF_WORK=$(HANDOFF_ECO_OUT)/work \
+	  HANDOFF_QUAD_WORK=$(HANDOFF_QUAD_WORK) HANDOFF_QUAD_OUT=$(HANDOFF_QUAD_OUT) \
+	  HANDOFF_DB_cattail_mic=$(HANDOFF_ECO_LAYOUT)/final.odb HANDOFF_DEF_cattail_mic=$(HANDOFF_ECO_LAYOUT)/final.def \
+	  HANDOFF_PARASITICS_cattail_mic=$(HANDOFF_SIGNOFF)/cattail_mic_eco/parasitics)
 
 # Inputs, each of which must exist and hold something
 $(HANDOFF_WORK)/%/inputs.hash: FORCE
@@ -81,7 +95,7 @@ $(HANDOFF_WORK)/commit.txt: FORCE
 	@echo '$(HANDOFF_COMMIT)' | cmp -s - $@ || echo '$(HANDOFF_COMMIT)' > $@
 
 # LEF abstract and netlists, from the final database
-$(HANDOFF_WORK)/cattail_mic/physical_cells.rpt: $(HANDOFF_WORK)/mic_quad/physical_cells.rpt
+$(HANDOFF_WORK)/cattail_mic/physical_cells.rpt: $(HANDOFF_QUAD_WORK)/physical_cells.rpt
 
 $(HANDOFF_WORK)/%/physical_cells.rpt: $(HANDOFF_WORK)/%/inputs.hash flow/handoff/physical.tcl
 	FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_OUT=$(@D) FLOW_LEFS="$(HANDOFF_LEFS_$*)" FLOW_LIBS= FLOW_LIBS_FAST= FLOW_HOOKS= \
@@ -89,11 +103,11 @@ $(HANDOFF_WORK)/%/physical_cells.rpt: $(HANDOFF_WORK)/%/inputs.hash flow/handoff
 	  $(PNR_RUN) $(@D)/physical.log flow/handoff/physical.tcl > /dev/null || { tail -20 $(@D)/physical.log; exit 1; }
 
 # GDS, streamed from the routed DEF with the kit's cells and the quadrant's hand-off GDS, then checked
-$(HANDOFF_WORK)/cattail_mic/layout.gds: $(HANDOFF_WORK)/mic_quad/gds_check.log $(HANDOFF_WORK)/mic_quad/physical_cells.rpt
+$(HANDOFF_WORK)/cattail_mic/layout.gds: $(HANDOFF_QUAD_WORK)/gds_check.log $(HANDOFF_QUAD_WORK)/physical_cells.rpt
 
 $(HANDOFF_WORK)/%/layout.gds: $(HANDOFF_WORK)/%/inputs.hash scripts/stream_gds.py
 	$(PYTHON_EXE) scripts/stream_gds.py --def $(HANDOFF_DEF_$*) \
-	  --lef $(KIT_LEFS) $(foreach block,$(HANDOFF_BLOCKS_$*),$(HANDOFF_WORK)/$(block)/$(block).lef) \
+	  --lef $(KIT_LEFS) $(foreach block,$(HANDOFF_BLOCKS_$*),$(HANDOFF_QUAD_WORK)/$(block).lef) \
 	  --gds $(KIT_GDS) --block-gds $(HANDOFF_BLOCK_GDS_$*) --black-box $(HANDOFF_STUBS) --define-black-boxes \
 	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyt --out $@ > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 
@@ -133,7 +147,7 @@ $(HANDOFF_WORK)/%/liberty.rpt: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,
 # $(1): level, $(2): netlist with the physical-only cells, $(3): log
 handoff_read_back = HANDOFF_TOP=$(1) HANDOFF_NETLIST=$(2) \
   HANDOFF_MODELS="$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(1)/$(1)_$(mode)_$(call lowercase,$(corner)).lib))" \
-  HANDOFF_LEFS="$(KIT_LEFS) $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(HANDOFF_OUT)/$(block)/$(block).lef)" \
+  HANDOFF_LEFS="$(KIT_LEFS) $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(HANDOFF_QUAD_OUT)/$(block).lef)" \
   $(PNR_RUN) $(3) flow/handoff/read_back.tcl
 
 handoff_stamp = python3 scripts/handoff_stamp.py $(3) $(4) --format $(1) --commit $(HANDOFF_COMMIT) --view "$(2)" --source $(5)
@@ -162,7 +176,7 @@ $(HANDOFF_OUT)/%/MANIFEST: $(HANDOFF_WORK)/commit.txt $(HANDOFF_WORK)/%/inputs.h
 	tail -1 $(HANDOFF_WORK)/$*/read_back.log
 	python3 scripts/handoff_manifest.py --folder $(@D) --level $* --commit $(HANDOFF_COMMIT) \
 	  --database $(HANDOFF_DB_$*) --def $(HANDOFF_DEF_$*) \
-	  --block-gds $(foreach block,$(HANDOFF_BLOCKS_$*),$(HANDOFF_OUT)/$(block)/$(block).gds) \
+	  --block-gds $(foreach block,$(HANDOFF_BLOCKS_$*),$(HANDOFF_QUAD_OUT)/$(block).gds) \
 	  --netlists $(notdir $(HANDOFF_NETLISTS_$*)) \
 	  --spef $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(call handoff_spef,$*,$(corner))) \
 	  $(if $(HANDOFF_BLOCKS_$*),--block-spef $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(call handoff_spef,mic_quad,$(corner)))) \
