@@ -9,13 +9,11 @@ CI_EARLY_JOBS := 3
 
 # Lanes on three shares of the 15 cores: 8 threads, 3 and 4. A lane waits for the lane before it on its share
 # as well as for the lanes whose results it reads, so the shares never add up to more than 15 threads.
-#   8: ci-quad-flow, ci-top-place, ci-top-route, ci-checks
+#   8: ci-quad-flow, ci-top-place, ci-top-route, ci-checks, ci-eco-flow (4 threads)
 #   3: ci-bench, ci-quad-early, ci-top-early, ci-eco-bench
-#   4: ci-mutants, ci-quad-checks, ci-eqcheck-top
-# The ECO's layout lanes, ci-eco-flow and ci-eco-checks, join these once the whole ECO has passed its
-# sign-off (runs/eco_conflict_stamp.rst); until then they run by hand.
+#   4: ci-mutants, ci-quad-checks, ci-eqcheck-top, ci-eco-checks
 CI_LANES := ci-bench ci-mutants ci-quad-flow ci-quad-early ci-quad-checks ci-top-place ci-top-route \
-  ci-top-early ci-eqcheck-top ci-checks ci-eco-bench
+  ci-top-early ci-eqcheck-top ci-checks ci-eco-bench ci-eco-flow ci-eco-checks
 
 .PHONY: ci ci-flow ci-layout-checks ci-bench-signoff ci-mutants-signoff ci-eco-bench-signoff ci-eco-layout-checks $(CI_LANES)
 
