@@ -1,4 +1,4 @@
-Release 1.1 ECO: conflict time stamp (``eco-held-1`` to ``eco-route-4``)
+Release 1.1 ECO: conflict time stamp (``eco-held-1`` to ``eco-cells-4``)
 =========================================================================
 
 Release 1.1 adds ``CYCLE``, ``CONFLICTCYCLE`` and ``CONFLICTFIRST`` to the spine's configuration unit
@@ -7,6 +7,12 @@ the patch, the ECO's stages and the routing attempts. The quadrant and release 1
 and ``make`` still rebuilds release 1.0 byte for byte: in ``ci-lanes-4``, from a clean clone of commit
 a62ba12 with an empty build folder, the final DEFs of the top and the quadrant hash to ``54c4086a...`` and
 ``6815f150...``, as in ``release-1``.
+
+The ECO flow changed once after ``eco-route-4`` (commit 3a8ff04): the patched RTL is synthesized without
+the DMA engine's paths, and the repair puts back any held cell that it shifted. Its layout is
+``eco-cells-4`` (section *Goals*); the whole sign-off of that commit from a fresh clone is the release run,
+recorded in ``release_1_1.rst``. The sections up to *Sign-off of eco-route-4* describe the flow of commit
+115b9a7, whose figures differ where that section says.
 
 The patch
 ---------
@@ -150,8 +156,8 @@ came to -84.1 ps on the global routes. That is far from a frozen top, so the rep
 routed. The first places were also clamped into the window cell by cell, which lined the gates up on its
 west edge; the insert stage now shifts and scales them into the window as a whole.
 
-The committed flow (``eco-route-4``)
-------------------------------------
+The flow of commit 115b9a7 (``eco-route-4``)
+--------------------------------------------
 
 ``make eco-final eco-gds`` at commit 115b9a7 (its one later change to ``insert.tcl`` is a comment) ran
 every stage in 12 min on 4 threads. The new cells now sit in one cluster in the window, and the repair
@@ -329,9 +335,119 @@ release 1.0's figures of ``release-1``:
      - 2.00% at most over both levels
      - could not run: it reads the whole run's ``report.json``, which the sign-off run had not written yet
 
+Goals (``eco-cells-1`` to ``eco-cells-4``)
+-------------------------------------------
+
+The ECO's own targets stand as goals in ``signoff/cattail_mic_eco.toml``, derived from the patch's
+synthesized size:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Derivation
+   * - ``cells_added``
+     - at most 707
+     - the 643 cells of the new and changed registers' cones, and 10% more for repair
+   * - ``cells_removed``
+     - at most 110
+     - the cells of release 1.0's read word and address compares that only the changed registers' old cones
+       used, which the insert stage sweeps
+   * - ``cells_moved``
+     - 0
+     - every release 1.0 cell is held
+   * - ``nets_rerouted``
+     - at most 1,746
+     - the nets that the ECO's cells connect to: 868 changed by the insert stage and 878 by the repair
+       (finding E4 wants only these rerouted)
+
+In ``eco-route-4`` the repair added 602 cells to the 705 of the cones. Its worst path at the start of the
+repair runs from ``access_word`` (a release 1.0 register beside the unit, x = 214 to 226 um) through the
+new read mux in the window (x = 280 to 320 um) back to ``spine_read`` (release 1.0's registers, x = 210
+to 246 um), and its wires load x1 cells with 21 to 23 fF. Three attempts to add fewer cells followed, each
+through fill on 4 threads in 6 to 8 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Cells added (cones + repair)
+     - Flow timing at SS
+     - Result
+   * - ``eco-route-4``
+     - window east of the unit (280 to 320 by 95 to 130 um)
+     - 1,307 (705 + 602)
+     - -1.6 ps, hold +9.1 ps
+     - the committed flow of 115b9a7
+   * - ``eco-cells-1``
+     - window nearer the unit (250 to 290 by 90 to 125 um), to shorten the buffered wires
+     - 1,473 (705 + 768)
+     - -13.0 ps
+     - more buffers: the cells, less clustered (5.9 um from their first places on average, 42 um at
+       most), started at -474 ps; the repair shifted 20 release 1.0 cells
+   * - ``eco-cells-2``
+     - window over the unit's north edge (235 to 275 by 100 to 130 um)
+     - 1,355 (705 + 650)
+     - +3.1 ps
+     - more buffers, and 25 release 1.0 cells shifted
+   * - ``eco-cells-3``
+     - the window of ``eco-route-4``; the patched RTL synthesized without the DMA engine's paths, which
+       miss by up to 146 ps in synthesis and relax the array clock for the whole design
+       (``constraints/cattail_mic_eco.synth.sdc``)
+     - 1,108 (643 + 465)
+     - +0.6 ps
+     - fewer cells; the repair's legalizing shifted one release 1.0 buffer (``load_slew24930``) by a site
+   * - ``eco-cells-4``
+     - ``eco-cells-3`` with every held cell put back where it was after the repair (commit 3a8ff04)
+     - 1,108 (643 + 465)
+     - +0.9 ps, hold +9.1 ps
+     - the committed flow: no release 1.0 cell moved or resized
+
+Synthesis for delay made the cones 62 cells smaller and shallower in gates, but the worst path at the
+start of the repair got worse (-462.7 ps against -309.2 ps): it is the same path from ``access_word`` to
+``spine_read``, and its delay is in the wires, 21 fF on ``access_word[5]`` and 22 fF on the last inverter.
+The repair sized 66 cells and then buffered 460 nets in one step. The goal on added cells is missed by
+401 cells in the best attempt; placements beside the unit that would shorten those wires did not route
+(``eco-route-1``, ``eco-route-b``, ``eco-route-d``). It stays in ``signoff/pending`` with this figure.
+
+``make eco-final eco-gds`` at commit 3a8ff04 (``eco-cells-4``) gave, on 4 threads:
+
+.. code-block:: text
+
+   eco cones: 167 registers added, 32 changed, 0 removed, 476 gates in their cones
+   eco: 643 cells added, 110 swept
+   eco: cells placed 1.7 um from their first places on average, 6.2 um at most
+   eco: new flops on 13 clock leaves
+   eco: 167 flops stitched after u_ahb.u_config.cfg_valid\[1\]$_SDFF_PP0_, before u_return_east.ret_rdata\[212\]$_DFF_P_
+   eco: wires of 3 of 868 changed nets taken up
+   eco: route call 1 leaves 0 violations
+   eco repair: 64376 cells of release 1.0 held
+   eco repair: 1 release 1.0 cells put back where they were
+   eco repair: 465 cells added, 560 cells changed, 878 nets to route
+   eco: route call 1 leaves 0 violations
+   eco fill: 110 release 1.0 cells removed, 0 changed
+   eco fill: 1108 cells new or changed, 1396919 fillers restored, 10553 removed
+
+   u_quad0    late    201.1 ps  early    120.1 ps
+   u_quad1    late    202.5 ps  early    119.7 ps
+   u_quad2    late    201.0 ps  early    120.0 ps
+   u_quad3    late    203.2 ps  early    120.4 ps
+   spread_ps       2.2  (limit 15.0)
+
+Flow timing at SS: setup +0.9 ps, hold +9.1 ps, no router marker; 61,746 cells (release 1.0: 60,748),
+9,461.0 um2, SLVT 9.5%. Run twice, in two build folders, it gave the same ``final.def`` byte for byte
+(sha256 51b25d8d...). Sign-off's frozen check on it passes 7 of 7 items (``eco-frozen-3``) and gives
+``cells_added`` 1,108, ``cells_removed`` 110, ``cells_moved`` 0 and ``nets_rerouted`` 2,567: the goals on
+removed and moved cells are met, and those on added cells and rerouted nets are missed and listed in
+``signoff/pending``. The frozen table is the same as for ``eco-route-4``: the same 110 cells swept and the
+same 167 new clock sinks. ``make eqcheck-eco`` on it passes both steps: the patched RTL against the new
+synthesis (5,052 points, 13 s) and that synthesis against the routed netlist (27,464 points, 5 s).
+
 .. image:: cattail_mic_eco_route.png
    :width: 420
 
-The ECO's window after the repaired route of ``eco-route-4`` (``scripts/layout_picture.py eco`` on
-``repaired.def``): the 705 cells of the cones, flops red and gates orange, among release 1.0's cells (blue)
-and wires (grey). The repair's buffers are not marked.
+The ECO's window in the final layout of ``eco-cells-4`` (``make eco-image``, ``scripts/layout_picture.py eco``
+on ``final.def``), 61 x 42 um: the 643 cells of the cones, flops red and gates orange, among release 1.0's
+cells (blue) and wires (grey). The repair's 465 buffers are not marked.

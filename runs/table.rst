@@ -787,6 +787,56 @@ on the SRAM's typical-only model are estimates.
      - 0
      - 5140.5, 9319.2
      - README, Building and testing
+   * - eco-cells-1
+     - cattail_mic_eco
+     - ECO flow of 57b36f7 through fill with the window nearer the unit (250 to 290 by 90 to 125 um), to shorten the wires that the repair buffers: repair added 768 cells (1,473 in all) and 20 release 1.0 cells moved
+     - -13.0
+     - not read
+     - +9.1
+     - 0
+     - 0
+     - 9489.0
+     - `eco_conflict_stamp.rst`_
+   * - eco-cells-2
+     - cattail_mic_eco
+     - as eco-cells-1 with the window over the unit's north edge (235 to 275 by 100 to 130 um): repair added 650 cells (1,355 in all) and 25 release 1.0 cells moved
+     - +3.1
+     - not read
+     - +9.1
+     - 0
+     - 0
+     - 9478.0
+     - `eco_conflict_stamp.rst`_
+   * - eco-cells-3
+     - cattail_mic_eco
+     - the committed window, the patched RTL synthesized without the DMA engine's paths (array clock not relaxed): cones 643 cells, repair 465 (1,108 in all), one release 1.0 cell moved a site by the repair
+     - +0.6
+     - not read
+     - +9.1
+     - 0
+     - 0
+     - 9461.0
+     - `eco_conflict_stamp.rst`_
+   * - eco-cells-4
+     - cattail_mic_eco
+     - the committed ECO flow at 3a8ff04 (eco-cells-3 with held cells put back after the repair) through fill; final.def sha256 51b25d8d...; taps 201.0 to 203.2 ps, spread 2.2 ps; cells 61,746
+     - +0.9
+     - 0.0
+     - +9.1
+     - 0
+     - 0
+     - 9461.0
+     - `eco_conflict_stamp.rst`_
+   * - eco-frozen-3
+     - cattail_mic_eco
+     - frozen check and goals of eco-cells-4 (signoff --only frozen,goals): frozen 7 of 7 pass; cells added 1,108 (goal 707), removed 110 (110), moved 0 (0), nets rerouted 2,567 (1,746)
+     - not timed
+     - not timed
+     - not timed
+     - not measured
+     - not measured
+     - 9461.0
+     - `eco_conflict_stamp.rst`_
    * - eco-held-1
      - cattail_mic_eco
      - held route
