@@ -282,6 +282,15 @@ inputs must exist, and ``HANDOFF_SOURCE`` points the target at another build
 folder. Release 1.0's views come from the signed-off layouts of run ``release-1``
 (``runs/release.rst``).
 
+The same target then writes release 1.1's views of the block into
+``build/handoff/release-1.1/cattail_mic/``, from the ECO's final database and
+routed DEF (``build/eco/layout``) and the parasitics of the ECO's own sign-off
+run (``build/signoff/cattail_mic_eco/parasitics``). Release 1.1 has no
+quadrant views of its own: its block links and merges release 1.0's
+quadrant views, which the ECO leaves as they are. The files and checks are
+those of the table below, and each ``MANIFEST`` names the commit and the
+database it came from.
+
 .. list-table::
    :header-rows: 1
 

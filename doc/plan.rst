@@ -1085,7 +1085,11 @@ on the top's tightest port group.
 
 The ECO stages (``flow/cattail_mic_eco``, ``mk/eco.mk``) are:
 
-1. Synthesis of the patched RTL with the top's own script and constraints.
+1. Synthesis of the patched RTL with the top's own script and constraints,
+   and the synthesis-only lines of ``constraints/cattail_mic_eco.synth.sdc``,
+   which take the DMA engine's paths out: they miss in synthesis, and would
+   relax the array clock so that the new logic is mapped for area. The ECO
+   keeps the DMA engine's release 1.0 cells, so nothing else reads them.
 2. ``insert``: the fan-in cones of the new registers and of the changed
    ``spine_read`` register are copied from that netlist into release 1.0's
    final database, where registers match by name
@@ -1106,8 +1110,9 @@ The ECO stages (``flow/cattail_mic_eco``, ``mk/eco.mk``) are:
    fixed was tried and left out, since the changed nets then found too few
    tracks.
 4. ``repair``: the whole top is timed on extracted parasitics with
-   ``scan_en`` free and repaired for setup and hold, then routed again the
-   same way.
+   ``scan_en`` free and repaired for setup and hold, with every release 1.0
+   cell held; a held cell that the repair's own legalizing shifted is put
+   back. The changed nets are then routed again the same way.
 5. ``fill`` and the reports of release 1.0's top: timing, the tap report and
    the GDS.
 

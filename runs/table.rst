@@ -837,6 +837,16 @@ on the SRAM's typical-only model are estimates.
      - not measured
      - 9461.0
      - `eco_conflict_stamp.rst`_
+   * - ci-lanes-5
+     - both
+     - make ci from a clean clone of 38c863a (bash .ci/run, empty HOME), thirteen lanes with the ECO's layout lanes all pass in 39 min 48 s, at the lowest priority beside release-1.1's sign-off of both tops; final DEFs of the quadrant, the top and the ECO as in release-1.1 (6815f150..., 54c4086a..., 51b25d8d...)
+     - +0.0 quadrant, +28.7 top, +0.9 ECO (flow)
+     - 0
+     - +1.4, +9.1, +9.1
+     - 0
+     - 0
+     - 5140.5, 9319.2, 9461.0
+     - README, Building and testing
    * - eco-held-1
      - cattail_mic_eco
      - held route
