@@ -319,9 +319,10 @@ on release 1.0's routed top. The plan for it was reviewed in the same way.
        as they are placed (``flow/cattail_mic_eco/insert.tcl``), so routing
        and hold repair, with ``scan_en`` free, see the new scan paths. Fill
        comes last.
-     - ``eco-scan-check`` on ``eco-route-4``: 19 chains, 36,946 flops
-       shifted through; shift-mode hold in the ECO's sign-off and flat
-       timing not yet run
+     - ``make eco-scan-check`` in run ``release-1.1``: every chain of the
+       ECO's layout shifted through (19 chains, 36,946 flops, none wrong); shift-mode hold in the ECO's
+       sign-off (slack 48 of 48 items, both modes at every corner) and in
+       its flat timing (``own-timing``, shift mode) in the same run
    * - E2
      - "Every release 1.0 cell stays where it is" cannot hold. The free
        sites are fillers, the changed ``spine_read`` register's read mux
@@ -333,7 +334,9 @@ on release 1.0's routed top. The plan for it was reviewed in the same way.
        pins, outline and the H-tree frozen for everything else. 167 flops
        are added, 38 more than the plan's count, for the byte carries and
        the stamp's own counter (``runs/eco_conflict_stamp.rst``).
-     - not yet run: the frozen check of the ECO's sign-off
+     - sign-off's frozen check in run ``release-1.1``: 7 of 7 items, with
+       110 removed cells and 167 new clock sinks as its exceptions; 0
+       release 1.0 cells moved or resized
    * - E3
      - The ``CONFLICT`` read word came straight from the quadrants'
        ``cfg_conflict`` pins into the read OR, which grows from seven terms
@@ -343,8 +346,10 @@ on release 1.0's routed top. The plan for it was reviewed in the same way.
        pin reaches the read mux. It reads one cycle later than in release
        1.0, as the specification says.
      - bench run ``conflict_stamp`` (a conflict at ``S - 6`` is read, one at
-       ``S - 5`` is not); the ``cfg_`` port group before and after is not
-       yet run
+       ``S - 5`` is not); ``make port-groups`` and ``make eco-port-groups``
+       in run ``release-1.1``: the ``cfg_`` group before and after, at
+       the top's output side +28.70 ps and +22.10 ps at SS on the same
+       path, no quadrant pin into the read mux
    * - E4
      - Routing only the new cones does not keep the H-tree and the
        neighbouring wires, since the router moves neighbours and clock
@@ -359,5 +364,8 @@ on release 1.0's routed top. The plan for it was reviewed in the same way.
        The whole top is then timed and repaired in both modes, and the tap
        report runs again.
      - open: the hold failed (``eco-held-1`` to ``eco-held-3``,
-       ``runs/eco_conflict_stamp.rst``); the repair, tap report and frozen
-       check of a finished ECO layout are not yet run
+       ``runs/eco_conflict_stamp.rst``), and sign-off counts 2,567 nets
+       rerouted against the goal of 1,746 (listed in ``signoff/pending``).
+       The whole top is repaired with every release 1.0 cell held, and the
+       taps spread 2.2 ps in the flow (``eco-cells-4``); sign-off's slack
+       passes at every mode and corner in run ``release-1.1``

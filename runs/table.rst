@@ -837,6 +837,16 @@ on the SRAM's typical-only model are estimates.
      - not measured
      - 9461.0
      - `eco_conflict_stamp.rst`_
+   * - release-1.1
+     - all three
+     - release run of fbf4679 from a fresh clone: make signoff (quadrant and release 1.0's top SIGNOFF PASS, ECO top SIGNOFF OPEN on two listed goals, every own check, scan shift and reset check of both tops pass) in 3 h 34 min 25 s, then make handoff
+     - +5.6 quadrant, +23.5 top, +7.6 ECO (sign-off)
+     - 0
+     - +5.3, +8.9, +8.9 (sign-off)
+     - 0
+     - drc passes at all three
+     - 5140.5, 9319.2, 9461.0
+     - `release_1_1.rst`_
    * - ci-lanes-5
      - both
      - make ci from a clean clone of 38c863a (bash .ci/run, empty HOME), thirteen lanes with the ECO's layout lanes all pass in 39 min 48 s, at the lowest priority beside release-1.1's sign-off of both tops; final DEFs of the quadrant, the top and the ECO as in release-1.1 (6815f150..., 54c4086a..., 51b25d8d...)
@@ -963,3 +973,4 @@ on the SRAM's typical-only model are estimates.
 .. _clean_signoff.rst: clean_signoff.rst
 .. _release.rst: release.rst
 .. _eco_conflict_stamp.rst: eco_conflict_stamp.rst
+.. _release_1_1.rst: release_1_1.rst
