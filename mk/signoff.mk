@@ -50,4 +50,7 @@ signoff:
 	@failed=""; for step in signoff-quad-layouts signoff-tops own-checks scan-check reset-x-check eco-checks; do \
 	  echo "== $$step $$(date -u +%H:%M:%S)"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
-	echo "signoff: every level and every own check passed"
+	for run in mic_quad cattail_mic cattail_mic_eco; do \
+	  verdict=$$(grep -o '"verdict": *"[A-Z]*"' $(BUILD)/signoff/$$run/report.json 2>/dev/null | head -1 | sed 's/.*"\([A-Z]*\)"$$/\1/'); \
+	  echo "$$run: sign-off verdict $${verdict:-not found}"; done; \
+	echo "signoff: no step failed, and every own check passed; a level is signed off only where its verdict is PASS"
