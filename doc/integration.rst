@@ -216,10 +216,16 @@ Release 1.1 adds three read-only registers at ``0x0034`` to ``0x003C``
 interface*, Conflict time stamp), which read as zero in release 1.0, and
 ``CONFLICT`` reads a conflict one cycle later than before. Software tells
 the releases apart by reading ``CYCLE`` twice. The change is an ECO inside
-the spine: no pin, outline, supply or clock requirement changes. The
-release 1.1 views, and with them the AHB-Lite arcs against their budget,
-are built once the ECO's layout is finished; until then the views of
-release 1.0 stand.
+the spine: no pin, outline, supply or clock requirement changes, and the
+quadrant's views are release 1.0's. Release 1.1's views of the block (run
+``release-1.1``, ``runs/release_1_1.rst``) give every AHB-Lite pin but
+``ahb_htrans[0]`` the same arcs as release 1.0's, to the tenth of a ps in
+the largest entry of each kind: at SS setup 222.7 ps against the 325.3 ps
+allowance, hold 76.3 ps against 146.7 ps and clock to output 472.5 ps
+against 634.7 ps (TT 130.3, 59.0 and 345.9 ps; FF 95.8, 49.6 and 275.9
+ps), all inside their budgets as in the table under Views. The ECO's logic
+sits behind the AHB-Lite registers on the array clock, so it adds no path
+from or to an ``ahb_`` pin.
 
 Power
 -----

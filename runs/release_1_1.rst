@@ -13,8 +13,11 @@ release bars, each sign-off run with ``--record``. ``make signoff`` rebuilt the 
 top and the ECO's top from the RTL to GDS, signed off the quadrant beside the two tops' layouts, then the
 two tops side by side (``-j 7`` each), then ran the own checks, scan shift and reset check of release
 1.0's top and of the ECO (``make eco-checks``, with the port groups of both tops). ``make handoff`` was
-started by hand in the same clone as soon as the tops' sign-off runs had ended, beside the own checks; the
-``make handoff`` of the run's script after ``make signoff`` then found every view up to date.
+started by hand in the same clone at 09:26, as soon as the tops' sign-off runs had ended, beside the own
+checks. The run's script started its own ``make handoff`` when ``make signoff`` ended, at 09:35, while the
+first was still streaming the top's GDS, and both wrote the same work file. Both were stopped, and ``make
+handoff`` ran once more alone from 09:37:49; it kept the views that the first had finished (the quadrant's,
+and the top's netlists, abstract and timing models) and made the rest again.
 
 CI (``ci-lanes-5``, 13 lanes, 39 min 48 s) ran from another clean clone of commit 38c863a at the lowest
 priority beside the first 40 minutes of this run. The commits between fbf4679 and 38c863a change records
@@ -224,10 +227,47 @@ Time
    * - ``make signoff`` in all
      - 06:01:25
      - 3 h 34 min 25 s; its largest process 18.5 GB resident
-   * - ``make handoff``
-     - HANDOFFSTART
-     - HANDOFFTIME
+   * - ``make handoff``, the run alone after the two that were stopped
+     - 09:37:49
+     - 18 min 9 s, its largest process 1.5 GB resident
 
 The tops' runs spent most of their time in one-thread steps: the timing audit of the functional mode at
 SS (about 30 min each, run side by side from 08:32 and 08:38) and the static IR drop (to 9,190 s in the
 ECO's run). Memory in use on the machine reached 34 GB at the readings taken during the tops' runs.
+
+Hand-off views
+--------------
+
+``make handoff`` built release 1.0's views of both levels in ``build/handoff/mic_quad/`` and
+``build/handoff/cattail_mic/`` and release 1.1's views of the block in
+``build/handoff/release-1.1/cattail_mic/``, 16 files a level with their ``MANIFEST``. Every check of the
+target passed::
+
+  PASS gds
+  handoff: mic_quad read back, 6 models, 291293 instances linked
+  PASS gds
+  handoff: cattail_mic read back, 6 models, 1471958 instances linked
+  handoff: views of mic_quad cattail_mic in build/handoff
+  PASS gds
+  handoff: cattail_mic read back, 6 models, 1463227 instances linked
+  handoff: views of cattail_mic in build/handoff/release-1.1
+
+The quadrant's two lines came from the first, stopped ``make handoff``, whose quadrant views the last one
+kept. Release 1.1's ``MANIFEST`` names the ECO's ``final.def`` (sha256 51b25d8d...) and the ECO's sign-off
+parasitics, and links and merges release 1.0's quadrant views. Each ``MANIFEST`` names the commit as
+``fbf4679...+changes``, since the sign-off runs' ``--record`` had written ``runs/signoff.csv`` in the
+clone; no other file differed from the commit. Release 1.1's models give the ``ahb_`` pins the same arcs as
+release 1.0's (``liberty.rpt``, largest entries at SS: setup 222.7 ps, hold 76.3 ps, output 472.5 ps), 86
+of 87 pins with arcs, and 38 of 39 ``scan_`` pins (not ``scan_en``); *Cattail-MIC integration notes*,
+AHB-Lite, reads them against their budgets.
+
+What was not answered
+---------------------
+
+Nothing: every check of the three sign-off runs, every own check of both tops, both scan shifts and reset
+checks of the tops, the port groups and every check of ``make handoff`` gave an answer. Each was a pass
+except the ECO's goals on added cells and rerouted nets, which ``signoff/pending`` lists with their three
+attempts each. What sign-off does not check stands in the README under *Known weaknesses*: the drc deck
+ran on a sample of windows (176 of the top's 880 at each top), and ASAP7 has no LVS deck, so lvs traces
+metal and vias to the cells' pins and extracts no device.
+
