@@ -451,3 +451,19 @@ synthesis (5,052 points, 13 s) and that synthesis against the routed netlist (27
 The ECO's window in the final layout of ``eco-cells-4`` (``make eco-image``, ``scripts/layout_picture.py eco``
 on ``final.def``), 61 x 42 um: the 643 cells of the cones, flops red and gates orange, among release 1.0's
 cells (blue) and wires (grey). The repair's 465 buffers are not marked.
+
+The release run (``release-1.1``)
+---------------------------------
+
+The whole sign-off of the committed ECO (commit fbf4679, layout ``eco-cells-4`` rebuilt byte for byte from
+a fresh clone) is run ``release-1.1`` (``release_1_1.rst``)::
+
+  SIGNOFF OPEN cattail_mic_eco (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, faults, record
+
+Every check answered. frozen (7 of 7), slack (48 of 48, +7.6 ps at SS on ``access_word[7]`` into
+``cfg_wdata[52]``), electrical, drc, lvs, routing, power, ir, clocks, sdc, constrained, exceptions and
+levels pass; goals fails only on ``cells_added`` (1,108, goal 707) and ``nets_rerouted`` (2,567, goal
+1,746), both listed in ``signoff/pending``. The ECO's own checks all pass there, ``own-ir`` among them
+(2.000% at most over both levels, as in release 1.0), and ``release_1_1.rst`` gives the before-and-after
+table of both tops, the ``cfg_`` port group and the tap report on sign-off's extraction (3.7 ps).
+
