@@ -1,5 +1,6 @@
-# Hand-off views of both levels for chip integration (release 1.0), and of release 1.1's top, from the routed databases of the flow and the parasitics of
-# each level's whole sign-off run. Nothing here runs a stage of the flow: the inputs must exist.
+# Hand-off views of both levels for chip integration (release 1.0), and of release 1.1's top, from the routed
+# databases of the flow and the parasitics of each level's whole sign-off run. Nothing here runs a stage of
+# the flow: the inputs must exist.
 
 HANDOFF_SOURCE ?= $(BUILD)
 HANDOFF_SIGNOFF ?= $(HANDOFF_SOURCE)/signoff
