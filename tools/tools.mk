@@ -14,5 +14,6 @@ PNR_RUN = laypnr -threads $(PNR_THREADS) -no_splash -exit -log
 
 # Hooks that the layout scripts source at named points, for the layout tool's own commands
 FLOW_HOOKS := $(CURDIR)/tools/hooks
+FLOW_HOOK_FILES := $(wildcard tools/hooks/*.tcl)
 include tools/eqcheck.mk
 include tools/sim.mk
