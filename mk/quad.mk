@@ -46,7 +46,7 @@ $(QUAD_OUT)/synth/mic_quad.v: $(QUAD_OUT)/synth/inputs.hash
 
 # Floorplan, scan swap, pins and power grid
 $(QUAD_OUT)/floorplan.hash: $(QUAD_OUT)/synth/mic_quad.v FORCE
-	$(call content_hash,$(TOOLS_ID) $(KIT_LEFS),$(QUAD_OUT)/synth/mic_quad.v $(QUAD_FUNC_SDC) $(QUAD_COMMON_TCL) $(QUAD_FLOORPLAN_TCL))
+	$(call content_hash,$(TOOLS_ID) $(KIT_LEFS),$(QUAD_OUT)/synth/mic_quad.v $(QUAD_FUNC_SDC) $(QUAD_COMMON_TCL) $(QUAD_FLOORPLAN_TCL) $(FLOW_HOOK_FILES))
 
 $(QUAD_OUT)/floorplan.def: $(QUAD_OUT)/floorplan.hash
 	$(QUAD_ENV) $(PNR_RUN) $(QUAD_OUT)/floorplan.log flow/mic_quad/floorplan.tcl > /dev/null \
@@ -64,7 +64,7 @@ $(QUAD_OUT)/place.def: $(QUAD_OUT)/place.hash $(QUAD_OUT)/floorplan.def
 
 # Clock tree and timing repair
 $(QUAD_OUT)/clock.hash: $(QUAD_OUT)/place.hash FORCE
-	$(call content_hash,$(TOOLS_ID),$(QUAD_OUT)/place.hash flow/mic_quad/clock.tcl $(wildcard tools/hooks/*.tcl))
+	$(call content_hash,$(TOOLS_ID),$(QUAD_OUT)/place.hash flow/mic_quad/clock.tcl)
 
 $(QUAD_OUT)/clock.def: $(QUAD_OUT)/clock.hash $(QUAD_OUT)/place.def
 	$(QUAD_ENV) $(PNR_RUN) $(QUAD_OUT)/clock.log flow/mic_quad/clock.tcl > /dev/null \
@@ -93,7 +93,7 @@ $(QUAD_OUT)/route.def: $(QUAD_OUT)/route.hash $(QUAD_OUT)/groute.def
 
 # Repair on the routed database
 $(QUAD_OUT)/eco.hash: $(QUAD_OUT)/route.hash FORCE
-	$(call content_hash,$(TOOLS_ID),$(QUAD_OUT)/route.hash flow/mic_quad/eco.tcl $(wildcard tools/hooks/*.tcl))
+	$(call content_hash,$(TOOLS_ID),$(QUAD_OUT)/route.hash flow/mic_quad/eco.tcl)
 
 $(QUAD_OUT)/eco.def: $(QUAD_OUT)/eco.hash $(QUAD_OUT)/route.def
 	$(QUAD_ENV) $(PNR_RUN) $(QUAD_OUT)/eco.log flow/mic_quad/eco.tcl > /dev/null \

@@ -61,7 +61,7 @@ $(TOP_OUT)/synth/cattail_mic.v: $(TOP_OUT)/synth/inputs.hash
 
 # Floorplan: quadrants, pins and power grid
 $(TOP_OUT)/floorplan.hash: $(TOP_OUT)/synth/cattail_mic.v FORCE
-	$(call content_hash,$(TOOLS_ID) $(KIT_LEFS),$(TOP_OUT)/synth/cattail_mic.v $(QUAD_VIEWS)/mic_quad.lef $(TOP_FUNC_SDC) $(TOP_COMMON_TCL) $(TOP_FLOORPLAN_TCL))
+	$(call content_hash,$(TOOLS_ID) $(KIT_LEFS),$(TOP_OUT)/synth/cattail_mic.v $(QUAD_VIEWS)/mic_quad.lef $(TOP_FUNC_SDC) $(TOP_COMMON_TCL) $(TOP_FLOORPLAN_TCL) $(FLOW_HOOK_FILES))
 
 $(TOP_OUT)/floorplan.def: $(TOP_OUT)/floorplan.hash
 	$(TOP_ENV) $(PNR_RUN) $(TOP_OUT)/floorplan.log flow/cattail_mic/floorplan.tcl > /dev/null \
@@ -108,7 +108,7 @@ $(TOP_OUT)/route.def: $(TOP_OUT)/route.hash $(TOP_OUT)/groute.def
 
 # Repair on the routed database
 $(TOP_OUT)/eco.hash: $(TOP_OUT)/route.hash FORCE
-	$(call content_hash,$(TOOLS_ID),$(TOP_OUT)/route.hash flow/cattail_mic/eco.tcl $(wildcard tools/hooks/*.tcl))
+	$(call content_hash,$(TOOLS_ID),$(TOP_OUT)/route.hash flow/cattail_mic/eco.tcl)
 
 $(TOP_OUT)/eco.def: $(TOP_OUT)/eco.hash $(TOP_OUT)/route.def
 	$(TOP_ENV) $(PNR_RUN) $(TOP_OUT)/eco.log flow/cattail_mic/eco.tcl > /dev/null \
