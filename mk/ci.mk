@@ -9,13 +9,13 @@ CI_EARLY_JOBS := 3
 
 # Lanes on three shares of the 15 cores: 8 threads, 3 and 4. A lane waits for the lane before it on its share
 # as well as for the lanes whose results it reads, so the shares never add up to more than 15 threads.
-#   8: ci-quad-flow, ci-top-place, ci-top-route, ci-checks, ci-eco-flow (4 threads)
-#   3: ci-bench, ci-quad-early, ci-top-early, ci-eco-bench
-#   4: ci-mutants, ci-quad-checks, ci-eqcheck-top, ci-eco-checks
+#   8: ci-quad-flow, ci-top-place, ci-top-route, ci-checks
+#   3: ci-bench, ci-quad-early, ci-top-early
+#   4: ci-mutants, ci-quad-checks, ci-eqcheck-top
 CI_LANES := ci-bench ci-mutants ci-quad-flow ci-quad-early ci-quad-checks ci-top-place ci-top-route \
-  ci-top-early ci-eqcheck-top ci-checks ci-eco-bench ci-eco-flow ci-eco-checks
+  ci-top-early ci-eqcheck-top ci-checks
 
-.PHONY: ci ci-flow ci-layout-checks ci-bench-signoff ci-mutants-signoff ci-eco-bench-signoff ci-eco-layout-checks $(CI_LANES)
+.PHONY: ci ci-flow ci-layout-checks ci-bench-signoff ci-mutants-signoff $(CI_LANES)
 
 ci_dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
 
@@ -43,9 +43,10 @@ else \
 fi)
 endef
 
-# Model tests, then every bench run at both levels (the quadrant is tested in place) and coverage of the frozen RTL
+# Model tests, the stamp's unit bench, then every bench run at both levels (the quadrant is tested in place)
+# and coverage of the RTL
 ci-bench:
-	$(call ci_lane,model-test ci-bench-signoff)
+	$(call ci_lane,model-test stamp-unit stamp-unit-bad ci-bench-signoff)
 
 ci-bench-signoff:
 	signoff run signoff/cattail_mic.toml -j $(CI_BENCH_JOBS) --only lock,design,bench,coverage --out $(CI_OUT)/top-bench
@@ -96,28 +97,6 @@ ci-layout-checks:
 	  --drc mic_quad=$(BUILD)/mic_quad/eco.drc.rpt --drc cattail_mic=$(BUILD)/cattail_mic/eco.drc.rpt
 	python3 scripts/check_top_layout.py --def $(BUILD)/cattail_mic/final.def \
 	  --quad-lef $(BUILD)/mic_quad/abstract/mic_quad.lef --settings flow/cattail_mic/floorplan.tcl
-
-# Release 1.1's ECO on the routed top, through its route, repair and fill
-ci-eco-flow: ci-checks
-	$(call ci_lane,eco-final)
-
-# The ECO's model tests and programs, its wrap unit bench, then its bench and coverage on the patched RTL
-ci-eco-bench: ci-top-early
-	$(call ci_lane,eco-model-test eco-stamp-unit ci-eco-bench-signoff)
-
-ci-eco-bench-signoff: eco-src
-	signoff run $(ECO_CONFIG) -j $(CI_BENCH_JOBS) --only lock,design,bench,coverage --out $(CI_OUT)/eco-bench
-
-# The ECO's slack and router markers, its frozen table, its early sign-off on its placement, and equivalence
-# of its routed netlist with the patched RTL
-ci-eco-checks: ci-eco-flow ci-eqcheck-top
-	$(call ci_lane,ci-eco-layout-checks eqcheck-eco)
-
-ci-eco-layout-checks:
-	python3 scripts/check_slack.py cattail_mic_eco=$(ECO_LAYOUT)/final.timing.rpt \
-	  --drc cattail_mic_eco=$(ECO_LAYOUT)/repaired.drc.rpt
-	$(MAKE) --no-print-directory eco-frozen-check
-	signoff run $(ECO_CONFIG) -j $(CI_EARLY_JOBS) --early $(ECO_LAYOUT)/insert.def --out $(CI_OUT)/eco-early
 
 # Flow of both levels alone, lane by lane as in CI
 ci-flow: ci-top-route

@@ -1,6 +1,5 @@
-# Hand-off views of both levels for chip integration (release 1.0), and of release 1.1's top, from the routed
-# databases of the flow and the parasitics of each level's whole sign-off run. Nothing here runs a stage of
-# the flow: the inputs must exist.
+# Hand-off views of both levels for chip integration, from the routed databases of the flow and the parasitics
+# of each level's whole sign-off run. Nothing here runs a stage of the flow: the inputs must exist.
 
 HANDOFF_SOURCE ?= $(BUILD)
 HANDOFF_SIGNOFF ?= $(HANDOFF_SOURCE)/signoff
@@ -27,8 +26,7 @@ HANDOFF_INPUTS_mic_quad = $(HANDOFF_DB_mic_quad) $(HANDOFF_DEF_mic_quad) $(call 
 HANDOFF_INPUTS_cattail_mic = $(HANDOFF_DB_cattail_mic) $(HANDOFF_DEF_cattail_mic) $(call handoff_spefs,cattail_mic) \
   $(call handoff_spefs,mic_quad)
 
-# The top links the quadrant's hand-off netlist and LEF, and merges its GDS. Release 1.1 takes them from release
-# 1.0's hand-off, since the ECO leaves the quadrant as it is.
+# The top links the quadrant's hand-off netlist and LEF, and merges its GDS
 HANDOFF_QUAD_WORK ?= $(HANDOFF_WORK)/mic_quad
 HANDOFF_QUAD_OUT ?= $(HANDOFF_OUT)/mic_quad
 HANDOFF_LEFS_mic_quad = $(KIT_LEFS)
@@ -41,12 +39,6 @@ HANDOFF_BLOCK_GDS_mic_quad =
 HANDOFF_BLOCK_GDS_cattail_mic = $(HANDOFF_QUAD_WORK)/layout.gds
 HANDOFF_BLOCKS_mic_quad =
 HANDOFF_BLOCKS_cattail_mic = mic_quad
-
-# Release 1.1: the ECO's top, from its final database and its own sign-off run's parasitics, in a folder of its
-# own; its quadrant is release 1.0's, whose views it links and merges unchanged
-HANDOFF_WITH_ECO ?= 1
-HANDOFF_ECO_OUT ?= $(HANDOFF_OUT)/release-1.1
-HANDOFF_ECO_LAYOUT ?= $(HANDOFF_SOURCE)/eco/layout
 
 # Port groups whose arcs the models must carry, by mode
 HANDOFF_GROUPS_mic_quad_func := slot_ req_in_ req_out_ bank_ ret_ dma_ cfg_ rst_n
@@ -77,11 +69,6 @@ $(HANDOFF_WORK)/% $(HANDOFF_OUT)/%: PNR_THREADS := $(HANDOFF_THREADS)
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_OUT)/$(level)/MANIFEST)
 	@for level in $(HANDOFF_LEVELS); do cat $(HANDOFF_WORK)/$$level/liberty.rpt; done
 	@echo "handoff: views of $(HANDOFF_LEVELS) in $(HANDOFF_OUT)"
-	$(if $(HANDOFF_WITH_ECO),+$(MAKE) --no-print-directory handoff HANDOFF_WITH_ECO= HANDOFF_LEVELS=cattail_mic \
-	  HANDOFF_OUT=$(HANDOFF_ECO_OUT) HANDOFF_WORK=$(HANDOFF_ECO_OUT)/work \
-	  HANDOFF_QUAD_WORK=$(HANDOFF_QUAD_WORK) HANDOFF_QUAD_OUT=$(HANDOFF_QUAD_OUT) \
-	  HANDOFF_DB_cattail_mic=$(HANDOFF_ECO_LAYOUT)/final.odb HANDOFF_DEF_cattail_mic=$(HANDOFF_ECO_LAYOUT)/final.def \
-	  HANDOFF_PARASITICS_cattail_mic=$(HANDOFF_SIGNOFF)/cattail_mic_eco/parasitics)
 
 # Inputs, each of which must exist and hold something
 $(HANDOFF_WORK)/%/inputs.hash: FORCE

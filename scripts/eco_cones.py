@@ -136,7 +136,7 @@ class Netlist:
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--old", required=True, help="release 1.0's synthesized netlist")
+    parser.add_argument("--old", required=True, help="the start's synthesized netlist")
     parser.add_argument("--new", required=True, help="the patched RTL's synthesized netlist")
     parser.add_argument("--changed", action="append", default=[], help="register name pattern to bring in")
     parser.add_argument("--macro", action="append", default=[], help="MASTER:PIN,PIN of a macro's outputs")

@@ -1,9 +1,13 @@
-# Release 1.1 on release 1.0's routed top: the new and changed registers' cones from synthesis of the
-# patched RTL, the dead gates swept, the new cells placed among the locked release 1.0 cells, hung on the
-# spine's clock leaves and stitched into a spine scan chain before anything is routed
+# Functional ECO on a routed level: the new and changed registers' cones from synthesis of the changed RTL
+# (scripts/eco_cones.py), the dead gates swept, the new cells placed in free sites among the locked cells, hung
+# on existing clock leaves and stitched into a scan chain before anything is routed.
+# Environment: ECO_START (the routed database), ECO_CONES (cone data), ECO_CLOCK_NETS (pattern of the clock
+# leaves that new flops may join), ECO_CHAIN_AFTER (pattern of the registers after which the new flops enter
+# a chain), ECO_WINDOW (optional: x1 y1 x2 y2 in um).
+# Release 1.1 ran it with ECO_CLOCK_NETS *_spine_clk and ECO_CHAIN_AFTER u_ahb.u_config.* (runs/eco_conflict_stamp.rst).
 
 source [file join [file dirname [info script]] .. common setup.tcl]
-source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
 read_kit
@@ -19,7 +23,9 @@ write_cell_states $out_dir/start_cells.txt
 # Global routes of every net, from which the edits' session routes the changed nets at its end. Their
 # guides take the short way, as if capacity had no limit, and the detailed router makes room on them.
 set_routing_layers -signal M2-M7 -clock M2-M7
-global_route -start_incremental -allow_congestion -infinite_cap
+set eco_route_options {-allow_congestion}
+flow_hook eco_insert
+global_route -start_incremental {*}$eco_route_options
 
 # Registers by their names without the synthesis suffix
 set registers [dict create]
@@ -324,23 +330,23 @@ puts [format "eco: cells placed %.1f um from their first places on average, %.1f
   [expr {$total_move / 1000.0 / [llength $new_insts]}] [expr {$worst_move / 1000.0}]]
 check_placement
 
-# Clock and scan enable of a nearby spine register of the array clock, so that each new flop hangs on a
-# leaf of the spine's tree that is already balanced. A leaf or an enable net takes at most 16 new loads,
+# Clock and scan enable of a nearby register on a leaf of ECO_CLOCK_NETS, so that each new flop hangs on a
+# leaf of a tree that is already balanced. A leaf or an enable net takes at most 16 new loads,
 # since one leaf with 64 more loads slowed its edge to 105 ps (eco-route-e).
-set spine_flops {}
+set leaf_flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $new_insts $inst] >= 0} {
     continue
   }
   set clock [[$inst findITerm CLK] getNet]
-  if {$clock ne "NULL" && [string match *_spine_clk [$clock getName]]} {
-    lappend spine_flops $inst
+  if {$clock ne "NULL" && [string match $::env(ECO_CLOCK_NETS) [$clock getName]]} {
+    lappend leaf_flops $inst
   }
 }
-set config_flops {}
+set anchor_flops {}
 dict for {base inst} $registers {
-  if {[string match u_ahb.u_config.* $base] && [string match SDFH* [[$inst getMaster] getName]]} {
-    lappend config_flops $inst
+  if {[string match $::env(ECO_CHAIN_AFTER) $base] && [string match SDFH* [[$inst getMaster] getName]]} {
+    lappend anchor_flops $inst
   }
 }
 set new_flops {}
@@ -353,7 +359,7 @@ set added_loads [dict create]
 foreach inst $new_flops {
   lassign [$inst getLocation] x y
   set ranked {}
-  foreach other $spine_flops {
+  foreach other $leaf_flops {
     lassign [$other getLocation] ox oy
     lappend ranked [list [expr {abs($x - $ox) + abs($y - $oy)}] $other]
   }
@@ -372,7 +378,7 @@ foreach inst $new_flops {
     break
   }
   if {$chosen eq ""} {
-    error "eco: no spine leaf left for [$inst getName]"
+    error "eco: no clock leaf left for [$inst getName]"
   }
   foreach pin {CLK SE} {
     set net [[$chosen findITerm $pin] getNet]
@@ -383,12 +389,12 @@ foreach inst $new_flops {
 }
 puts "eco: new flops on [llength [lsort -unique [lmap inst $new_flops { [[$inst findITerm CLK] getNet] getName }]]] clock leaves"
 
-# Stitch: the new flops go into the chain after the configuration flop nearest to them, in a walk from
+# Stitch: the new flops go into the chain after the ECO_CHAIN_AFTER flop nearest to them, in a walk from
 # that flop to each next nearest new flop
 lassign [mean_location $new_flops] centre_x centre_y
 set anchor ""
 set best ""
-foreach inst $config_flops {
+foreach inst $anchor_flops {
   set next [chain_successor $inst]
   if {$next eq ""} {
     continue
@@ -401,7 +407,7 @@ foreach inst $config_flops {
   }
 }
 if {$anchor eq ""} {
-  error "eco: no configuration flop with a scan successor"
+  error "eco: no $::env(ECO_CHAIN_AFTER) flop with a scan successor"
 }
 set successor [chain_successor $anchor]
 set net [[$anchor findITerm QN] getNet]

@@ -1,4 +1,4 @@
-# Helpers of the ECO stages
+# Helpers of the ECO scripts
 
 # A register's name without the synthesis suffix and escapes, as the cone list gives it
 proc plain_name {name} {

@@ -1,6 +1,6 @@
-# Detailed route of a stage's changed nets on the routed ECO layout, along the global routes that the stage
-# wrote. The other nets keep their wires unless the router moves one to make room; the frozen check counts
-# every net whose wires differ from release 1.0's.
+# Detailed route of an ECO stage's changed nets (ECO_NETS) on its database (ECO_FROM), along the global routes
+# that the stage wrote. The other nets keep their wires unless the router moves one to make room, and the
+# frozen check counts every net whose wires differ from the start's.
 
 source [file join [file dirname [info script]] .. common setup.tcl]
 
@@ -27,16 +27,18 @@ foreach name $names {
 }
 puts "eco: wires of $count of [llength $names] changed nets taken up"
 
-# A call that ends with violations left goes on from its wires in the next one (eco-route-b: 135, 14 and
-# 10 violations left after three calls, all beside the configuration unit's address registers)
+# A call that ends with violations left goes on from its wires in the next one (release 1.1's route left
+# 135, 14 and 10 violations after three calls)
 proc router_violations {} {
   set handle [open $::env(ECO_DRC)]
   set count [regexp -all -line {^violation type:} [read $handle]]
   close $handle
   return $count
 }
+set eco_route_options {}
+flow_hook eco_route
 for {set call 1} {$call <= 6} {incr call} {
-  detailed_route -output_drc $::env(ECO_DRC) -verbose 1 -droute_time_limit $::env(ECO_ROUTE_SECONDS)
+  detailed_route -output_drc $::env(ECO_DRC) -verbose 1 {*}$eco_route_options
   set violations [router_violations]
   puts "eco: route call $call leaves $violations violations"
   if {$violations == 0} {
