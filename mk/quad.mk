@@ -61,6 +61,7 @@ $(QUAD_OUT)/place.def: $(QUAD_OUT)/place.hash $(QUAD_OUT)/floorplan.def
 	  || { tail -20 $(QUAD_OUT)/place.log; exit 1; }
 	cat $(QUAD_OUT)/place.counts.rpt
 	head -3 $(QUAD_OUT)/place.timing.rpt
+	$(call quad_spare_check,place)
 
 # Clock tree and timing repair
 $(QUAD_OUT)/clock.hash: $(QUAD_OUT)/place.hash FORCE
@@ -71,6 +72,7 @@ $(QUAD_OUT)/clock.def: $(QUAD_OUT)/clock.hash $(QUAD_OUT)/place.def
 	  || { tail -20 $(QUAD_OUT)/clock.log; exit 1; }
 	cat $(QUAD_OUT)/clock.counts.rpt $(QUAD_OUT)/clock.tree.rpt
 	head -3 $(QUAD_OUT)/clock.timing.rpt
+	$(call quad_spare_check,clock)
 
 # Global route and repair at both corners
 $(QUAD_OUT)/groute.hash: $(QUAD_OUT)/clock.hash FORCE
@@ -81,6 +83,7 @@ $(QUAD_OUT)/groute.def: $(QUAD_OUT)/groute.hash $(QUAD_OUT)/clock.def
 	  || { tail -20 $(QUAD_OUT)/groute.log; exit 1; }
 	cat $(QUAD_OUT)/groute.counts.rpt
 	head -3 $(QUAD_OUT)/groute.timing.rpt
+	$(call quad_spare_check,groute)
 
 # Detailed route
 $(QUAD_OUT)/route.hash: $(QUAD_OUT)/groute.hash FORCE
@@ -98,6 +101,7 @@ $(QUAD_OUT)/eco.hash: $(QUAD_OUT)/route.hash FORCE
 $(QUAD_OUT)/eco.def: $(QUAD_OUT)/eco.hash $(QUAD_OUT)/route.def
 	$(QUAD_ENV) $(PNR_RUN) $(QUAD_OUT)/eco.log flow/mic_quad/eco.tcl > /dev/null \
 	  || { tail -20 $(QUAD_OUT)/eco.log; exit 1; }
+	$(call quad_spare_check,eco)
 
 # Fill: the final database, DEF and netlist
 $(QUAD_OUT)/final.hash: $(QUAD_OUT)/eco.hash FORCE
@@ -107,6 +111,7 @@ $(QUAD_OUT)/final.def: $(QUAD_OUT)/final.hash $(QUAD_OUT)/eco.def
 	$(QUAD_ENV) $(PNR_RUN) $(QUAD_OUT)/final.log flow/mic_quad/final.tcl > /dev/null \
 	  || { tail -20 $(QUAD_OUT)/final.log; exit 1; }
 	cat $(QUAD_OUT)/final.counts.rpt
+	$(call quad_spare_check,final)
 
 # Functional timing of the final layout and the mean clock insertion that the top balances to
 $(QUAD_OUT)/final.timing.rpt $(QUAD_OUT)/insertion.rpt &: $(QUAD_OUT)/final.def flow/mic_quad/report.tcl

@@ -77,6 +77,7 @@ $(TOP_OUT)/place.def: $(TOP_OUT)/place.hash $(TOP_OUT)/floorplan.def
 	  || { tail -20 $(TOP_OUT)/place.log; exit 1; }
 	cat $(TOP_OUT)/place.counts.rpt
 	head -3 $(TOP_OUT)/place.timing.rpt
+	$(call top_spare_check,place)
 
 # Trees below the H-tree, timing repair
 $(TOP_OUT)/clock.hash: $(TOP_OUT)/place.hash FORCE
@@ -87,6 +88,7 @@ $(TOP_OUT)/clock.def: $(TOP_OUT)/clock.hash $(TOP_OUT)/place.def
 	  || { tail -20 $(TOP_OUT)/clock.log; exit 1; }
 	cat $(TOP_OUT)/balance.rpt
 	head -3 $(TOP_OUT)/clock.timing.rpt
+	$(call top_spare_check,clock)
 
 # First global route: overflow in the spine and the column, tap arrivals, timing by path group
 $(TOP_OUT)/groute.hash: $(TOP_OUT)/clock.hash FORCE
@@ -96,6 +98,7 @@ $(TOP_OUT)/groute.def: $(TOP_OUT)/groute.hash $(TOP_OUT)/clock.def
 	$(TOP_ENV) $(PNR_RUN) $(TOP_OUT)/groute.log flow/cattail_mic/groute.tcl > /dev/null \
 	  || { tail -20 $(TOP_OUT)/groute.log; exit 1; }
 	cat $(TOP_OUT)/groute.regions.rpt $(TOP_OUT)/groute.groups.rpt $(TOP_OUT)/groute.repaired.groups.rpt $(TOP_OUT)/taps.rpt
+	$(call top_spare_check,groute)
 
 # Detailed route
 $(TOP_OUT)/route.hash: $(TOP_OUT)/groute.hash FORCE
@@ -113,6 +116,7 @@ $(TOP_OUT)/eco.hash: $(TOP_OUT)/route.hash FORCE
 $(TOP_OUT)/eco.def: $(TOP_OUT)/eco.hash $(TOP_OUT)/route.def
 	$(TOP_ENV) $(PNR_RUN) $(TOP_OUT)/eco.log flow/cattail_mic/eco.tcl > /dev/null \
 	  || { tail -20 $(TOP_OUT)/eco.log; exit 1; }
+	$(call top_spare_check,eco)
 
 # Fill: the final database, DEF and netlist
 $(TOP_OUT)/final.hash: $(TOP_OUT)/eco.hash FORCE
@@ -122,6 +126,7 @@ $(TOP_OUT)/final.def: $(TOP_OUT)/final.hash $(TOP_OUT)/eco.def
 	$(TOP_ENV) $(PNR_RUN) $(TOP_OUT)/final.log flow/cattail_mic/final.tcl > /dev/null \
 	  || { tail -20 $(TOP_OUT)/final.log; exit 1; }
 	cat $(TOP_OUT)/final.counts.rpt
+	$(call top_spare_check,final)
 
 # Functional timing of the final layout and the tap arrivals; fails when they spread over 15 ps
 $(TOP_OUT)/final.timing.rpt $(TOP_OUT)/taps.rpt &: $(TOP_OUT)/final.def flow/cattail_mic/report.tcl flow/cattail_mic/tap_report.tcl
