@@ -280,7 +280,9 @@ def check(args):
     require(bad_list, f"{len(used)} listed pins name existing spare pins")
 
     # Inputs on their group's ties, outputs open, listed pins connected
-    tie_nets = {f"spare_{group}_{tie}": group for group in names for tie in TIES}
+    # Each tie cell drives the net of the same number named low, since a net named like a cell stops netlist
+    # readers
+    tie_nets = {f"spare_{group}_{tie.replace('tie', 'low')}": group for group in names for tie in TIES}
     wrong_inputs = []
     wrong_outputs = []
     unused_listed = []
@@ -294,7 +296,7 @@ def check(args):
                     if net is None or net in tie_nets:
                         unused_listed.append(f"{instance} {pin} on {net or 'no net'}")
                 elif direction == "INPUT":
-                    if net not in (f"spare_{group}_tie0", f"spare_{group}_tie1"):
+                    if net not in (f"spare_{group}_low0", f"spare_{group}_low1"):
                         wrong_inputs.append(f"{instance} {pin} on {net or 'no net'}")
                 elif net is not None:
                     wrong_outputs.append(f"{instance} {pin} on {net}")
@@ -304,7 +306,7 @@ def check(args):
 
     tie_faults = []
     for net, group in sorted(tie_nets.items()):
-        tie = groups[group].get(net.rsplit("_", 1)[1])
+        tie = groups[group].get(net.rsplit("_", 1)[1].replace("low", "tie"))
         pins = nets.get(net)
         if pins is None:
             tie_faults.append(f"{net} missing")

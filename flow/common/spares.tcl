@@ -179,7 +179,8 @@ proc place_spare_groups {groups pitch args} {
     set group [format g%02d $index]
     set nets [dict create]
     foreach tie {tie0 tie1} {
-      set net [odb::dbNet_create $block spare_${group}_$tie]
+      # A net named like its tie cell would stop the netlist readers of sign-off
+      set net [odb::dbNet_create $block spare_${group}_[string map {tie low} $tie]]
       dict set nets $tie $net
     }
     set fanout [dict create tie0 0 tie1 0]
