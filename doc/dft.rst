@@ -31,6 +31,14 @@ port. The trace gives each chain's length and whether it inverts. Every
 ``SDFH`` flop inverts, since it has only ``QN``, so a chain inverts when its
 flops and inverters add up to an odd number.
 
+Both levels also hold spare cells for metal-only ECOs, in groups of 16
+instances named ``spare_<group>_<cell>``. Two of them, ``flop0`` and
+``flop1``, are ``SDFHx1`` flops. They stay outside the chains: the stitch
+skips them, and their ``D``, ``SI``, ``SE`` and ``CLK`` pins are tied low by
+the group's tie cells, so they never shift. The trace counts them apart,
+prints how many it left out (``spare flops: 154 left out of the chains`` on
+a quadrant of 77 groups), and fails on a chain that reaches a spare flop.
+
 The bench (``tb/scan/scan_shift_tb.sv``) then holds ``scan_en`` high and the
 resets inactive, ties every other input low and runs both clocks at the shift
 rate of 4 ns, the fabric clock 1.3 ns behind the array clock. Each chain gets
@@ -79,13 +87,15 @@ Chains
 No chain has an inverter on its path, and every chain has an odd length, so
 every chain inverts. The quadrant holds 6,476 scan flops and the top 36,777
 over all levels, each in exactly one chain. The top's 82 synchronizer flops
-are not scan flops and stay out of the chains.
+are not scan flops and stay out of the chains, and neither are the spare
+flops, two a spare group.
 
 Runs
 ~~~~
 
 Each run wrote its netlists from the databases below, traced the chains and
-shifted them. Times are wall-clock on 4 threads.
+shifted them. Times are wall-clock on 4 threads, and on 2 for the two runs
+with spare groups.
 
 .. list-table::
    :header-rows: 1
@@ -118,6 +128,15 @@ shifted them. Times are wall-clock on 4 threads.
      - ``cattail_mic/groute.odb`` with ``mic_quad/clock.odb``
      - pass, 19 chains, longest 4,437
      - 23
+   * - quadrant
+     - ``mic_quad/final.odb`` with 77 spare groups
+     - pass, 4 chains of 1,619, 154 spare flops left out
+     - 7
+   * - top
+     - a trial ``cattail_mic/final.odb`` with 47 spare groups, with
+       ``mic_quad/final.odb`` of 77 groups
+     - pass, 19 chains, longest 4,438, 710 spare flops left out
+     - 26
 
 The longest chain takes 4,437 edges to fill and 4,565 bits go through each
 chain, so the top's run shifts 9,002 edges. The routed top has not been
@@ -139,6 +158,12 @@ routed quadrant the check then failed twice, as it should:
   came out at edge 1,618 instead of 1,619, and the check exited non-zero.
 
 The target takes 16 s.
+
+The spare flops were seen to fail the trace by hand, with no target of their
+own: in a copy of the quadrant's netlist (the trial layout of 12 spare groups)
+one scan flop of chain 1 was renamed ``spare_g99_flop0``. The trace reported
+chain 1 reaching the spare flop after flop 81 and 1,537 scan flops in no
+chain, counted 25 spare flops, and exited non-zero.
 
 Reset
 -----

@@ -44,7 +44,8 @@ the ECO's top, for the ``cfg_`` group before and after.
    * - ``own-quad-layout``, ``own-top-layout``, ``own-taps``
      - the layout scripts of both levels (utilization, aspect, SRAM row, pins, chains, channel, spine) and the
        H-tree's tap spread, on the final layouts
-     - as in ``quad-check``, ``ci-checks`` and ``top-htree-report``
+     - the quadrant's utilization at most 63%, the rest as in ``quad-check``, ``ci-checks`` and
+       ``top-htree-report``
      - *Cattail-MIC specification*, Floorplan and Clocks
 
 ``make own-checks`` runs every one of them, goes on past a failure, and fails at the end if any failed. It
@@ -110,6 +111,19 @@ Area, threshold and IR checks
 cells are the kit's cells without taps, fill and decap. The SRAMs and the quadrant macro are left out of
 both the count and the cell area, and any other master stops the check. Cell areas come from the kit's LEF.
 
+The spare cells for metal-only ECOs (instances ``spare_<group>_<cell>``, 16 a group) are standard cells of
+their level, so they are counted in the SLVT share and in the cell area under the hold buffers. Each check
+prints them on a line of their own for each level, with their count, groups and area, for example on the
+routed quadrant:
+
+.. code-block:: text
+
+   pass mic_quad spares: 0 SLVT of 1232 spare cells in 77 groups, 152.7 um2, counted in the share above
+   note mic_quad spares: 1232 spare cells in 77 groups, 152.7 um2 (2.99% of the cell area), counted in the cell area above
+
+Every spare is placed as an RVT cell. The SLVT check therefore fails a level on any SLVT spare, since only a
+swap that ignored the spares' ``dont_touch`` could make one.
+
 ``scripts/own_ir.py`` reads the ``ir_drop_pct`` and ``ir_drop_mv`` figures from each level's
 ``report.json`` (the ``ir`` check's figures, else the run's), works out the supply from the top's pair, and
 finds the top's worst drop at each copy's supply pins in ``ir/NET.voltage.csv``: the rows that name the
@@ -118,6 +132,19 @@ quadrant's own worst drop and holds the sum to the sum of the two locked limits 
 share at the pins is held to 2.0%. The quadrant's own figure alone is sign-off's to judge and is only shown.
 A missing report, an ``ir`` check that was not run, an unread header or row, or a voltage outside 0 to the
 supply stops the check with exit 2. ``VSS`` counts as ground, every other net as supply.
+
+Sign-off's voltage files give a row for every instance, so the check also shows the worst drop over the
+spare cells of each level and net, next to the worst node of that level. The top's spares are those of
+``OWN_TOP_DEF`` and are looked up in the top's run, the quadrant's are those of ``OWN_QUAD_DEF`` and are
+looked up in the quadrant's own ``ir/NET.voltage.csv``. These lines are shown and not judged, because the
+worst cell of each level is judged already. A spare cell of the DEF that has no row in a voltage file
+stops the check with exit 2, since its drop would otherwise be missed. Without ``--quad-def`` (the handmade
+runs) the check says that it did not read the quadrant's spares.
+
+``scripts/check_layout.py`` counts the quadrant's spare cells in the utilization and prints their count,
+groups, area and share of the core on a line below it, with the utilization without them. The two spare
+flops of each group are not scan flops of the chains: the scan count leaves them out, and a chain that
+passes through one fails the check.
 
 Slack by quadrant port group
 ----------------------------
@@ -189,8 +216,8 @@ check exits 1 and prints the expected ``FAIL`` line.
      - ``FAIL clock slew`` on both clocks (25,459 of 38,534 tree pins of ``array_clk`` over 20 ps, worst
        102.5 ps at ``htree_mid_e/A``); ``FAIL insertion`` and ``FAIL skew`` in every session
    * - ``own-slvt-bad``
-     - crafted DEF: the quadrant's with every RVT and LVT cell made SLVT
-     - ``FAIL mic_quad``, 100.0%
+     - crafted DEF: the quadrant's with every RVT and LVT cell made SLVT, the spares included
+     - ``FAIL mic_quad``, 100.0%, and ``FAIL mic_quad spares``, every spare SLVT
    * - ``own-hold-bad``
      - tighter limit: 0.5% of the quadrant's cell area
      - ``FAIL mic_quad``, 5.93%
@@ -199,6 +226,10 @@ check exits 1 and prints the expected ``FAIL`` line.
        quadrant 0.62% of its own
      - ``FAIL u_quad2 VDD`` for the top's share and for the sum (3.02%); the runs in
        ``tests/cases/own_ir/good`` pass
+   * - ``own-quad-layout-bad``
+     - crafted DEF: the quadrant's with its first scan flop renamed ``spare_g99_flop0``
+     - ``FAIL  no spare flop in a chain`` (1 found) and the chains' count, 6,475 scan flops with 155 spare flops left out
+       on the routed quadrant of 77 groups
    * - ``port-groups-bad``
      - a group ``spare`` of the ports ``spare_*``; a SPEF that does not exist; a flat shift session of the
        top whose quadrant netlist does not exist; the quadrant's SS report with its first group line cut
@@ -208,6 +239,11 @@ check exits 1 and prints the expected ``FAIL`` line.
 
 ``own-ir`` also fails today on the real locations, since no whole run has written a report yet. Missing
 netlists, SPEFs, DEFs and databases stop the other targets in the same way.
+
+The spare lines of ``own-ir`` have no target of their own, since the handmade runs hold no spare cell. Run
+on the whole runs in ``build/signoff``, which were made before the spares, with the routed quadrant of 77
+groups as ``OWN_QUAD_DEF``, the check stopped with exit 2 on ``no row names 1232 of the 1232 spare cells of
+mic_quad``.
 
 Development figures
 -------------------

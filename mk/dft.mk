@@ -48,8 +48,10 @@ define scan_run
 	  tb/scan/scan_shift_tb.sv > $(1)/sim.log 2>&1 || { grep -v '^chain .* 0 wrong' $(1)/sim.log | tail -20; exit 1; }
 	grep '^chain' $(1)/sim.log | sort -n -k2
 	awk -v seconds=$$(( $$(date +%s) - $$(cat $(1)/started) )) -v layouts="$(5)" \
+	  -v spares="$$(sed -n 's/^spare flops: \([0-9]*\) left out of the chains$$/\1/p' $(1)/trace.log)" \
 	  'NR > 1 { chains++; flops += $$3; if ($$3 > longest) longest = $$3 } \
-	   END { printf "PASS $(3) chains %d flops %d longest %d seconds %d layouts %s\n", chains, flops, longest, seconds, layouts }' \
+	   END { if (spares == "") { print "FAIL: no spare flop count in $(1)/trace.log"; exit 1 } \
+	         printf "PASS $(3) chains %d flops %d spare_flops %d longest %d seconds %d layouts %s\n", chains, flops, spares, longest, seconds, layouts }' \
 	  $(1)/chains.txt | tee $(1)/result.txt
 endef
 

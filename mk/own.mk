@@ -45,7 +45,7 @@ OWN_DEV_VARS = OWN_LEVELS=$(OWN_DEV) OWN_QUAD_DEF=$(BUILD)/mic_quad/clock.def \
 $(OWN_OUT)/%: PNR_THREADS := $(OWN_THREADS)
 
 OWN_CHECKS := own-timing own-clock own-slvt own-hold own-ir own-quad-layout own-top-layout own-taps own-reset-paths
-OWN_BAD := own-timing-bad own-clock-bad own-slvt-bad own-hold-bad own-ir-bad own-reset-paths-bad
+OWN_BAD := own-timing-bad own-clock-bad own-slvt-bad own-hold-bad own-ir-bad own-quad-layout-bad own-reset-paths-bad
 
 .PHONY: own-checks own-checks-dev own-bad own-bad-dev own-dev $(OWN_CHECKS) $(OWN_BAD)
 
@@ -158,14 +158,15 @@ own-clock-bad: $(OWN_OUT)/bad/clock_slew.rpt $(OWN_FLAT_REPORTS)
 
 # SLVT share of the cells of each level
 own-slvt:
-	python3 scripts/own_slvt.py --max-pct $(OWN_MAX_SLVT_PCT) --macros $(OWN_MACROS) \
+	python3 scripts/own_slvt.py --max-pct $(OWN_MAX_SLVT_PCT) --macros $(OWN_MACROS) --lef $(KIT_LEFS) \
 	  --def mic_quad=$(OWN_QUAD_DEF) cattail_mic=$(OWN_TOP_DEF)
 
-# The quadrant's DEF with every RVT and LVT cell made its SLVT twin
+# The quadrant's DEF with every RVT and LVT cell made its SLVT twin, the spares included
 own-slvt-bad:
 	mkdir -p $(OWN_OUT)/bad
 	sed -E 's/^( *- \S+ \S+_ASAP7_75t_)(R|L) /\1SL /' $(OWN_QUAD_DEF) > $(OWN_OUT)/bad/slvt.def
-	$(call own_expect_failure,python3 scripts/own_slvt.py --max-pct $(OWN_MAX_SLVT_PCT) --macros $(OWN_MACROS) --def mic_quad=$(OWN_OUT)/bad/slvt.def,$(OWN_OUT)/bad/slvt.log,^FAIL mic_quad)
+	$(call own_expect_failure,python3 scripts/own_slvt.py --max-pct $(OWN_MAX_SLVT_PCT) --macros $(OWN_MACROS) --lef $(KIT_LEFS) --def mic_quad=$(OWN_OUT)/bad/slvt.def,$(OWN_OUT)/bad/slvt.log,^FAIL mic_quad:)
+	@grep -qE '^FAIL mic_quad spares: [1-9][0-9]* SLVT' $(OWN_OUT)/bad/slvt.log || { echo "no FAIL line for the spares"; exit 1; }
 
 # Hold-buffer area against the cell area of each level
 own-hold:
@@ -177,22 +178,35 @@ own-hold-bad:
 	$(call own_expect_failure,python3 scripts/own_hold_area.py --max-pct 0.5 --pattern '$(OWN_HOLD_PATTERN)' --macros $(OWN_MACROS) --lef $(KIT_LEFS) --def mic_quad=$(OWN_QUAD_DEF),$(OWN_OUT)/bad/hold.log,^FAIL mic_quad)
 
 # Static IR drop over both levels, from each level's sign-off run
-own_ir = python3 scripts/own_ir.py --quad-run $(1) --top-run $(2) --top-def $(3) --quad-lef $(4) \
+# $(5): the quadrant's DEF, whose spare cells are looked up in its run; the handmade runs have none
+own_ir = python3 scripts/own_ir.py --quad-run $(1) --top-run $(2) --top-def $(3) --quad-lef $(4) $(if $(5),--quad-def $(5)) \
   --quad-limits signoff/mic_quad.limits.toml --top-limits signoff/cattail_mic.limits.toml --quads $(OWN_QUADS)
 
 own-ir:
-	$(call own_ir,$(OWN_QUAD_RUN),$(OWN_TOP_RUN),$(OWN_TOP_DEF),$(OWN_QUAD_LEF))
+	$(call own_ir,$(OWN_QUAD_RUN),$(OWN_TOP_RUN),$(OWN_TOP_DEF),$(OWN_QUAD_LEF),$(OWN_QUAD_DEF))
 
 # Handmade runs: one within the limits, which must pass, and one whose quadrant u_quad2 sees too much drop
 own-ir-bad:
 	$(call own_ir,tests/cases/own_ir/good/mic_quad,tests/cases/own_ir/good/cattail_mic,tests/cases/own_ir/top.def,tests/cases/own_ir/mic_quad.lef)
 	$(call own_expect_failure,$(call own_ir,tests/cases/own_ir/bad/mic_quad,tests/cases/own_ir/bad/cattail_mic,tests/cases/own_ir/top.def,tests/cases/own_ir/mic_quad.lef),$(OWN_OUT)/bad/ir.log,^FAIL u_quad2 VDD)
 
-# The layout scripts of both levels on the final layouts, as the flow's own checks call them
+# The layout scripts of both levels on the final layouts, as the flow's own checks call them. The quadrant's
+# final layout is held to the specification's 63%, the spares included, where quad-check allows the placed
+# layout up to 66%.
+own_quad_layout = python3 scripts/check_layout.py --def $(1) --lef $(KIT_LEFS) --counts $(OWN_QUAD_COUNTS) \
+  --settings flow/mic_quad/setup.tcl --macro fakeram7_256x32 --pin-layers M3,M5 \
+  --utilization 0.50,0.63 --aspect 2.07,2.53 --top-layer M6 --scan-chains 4
+
 own-quad-layout:
-	python3 scripts/check_layout.py --def $(OWN_QUAD_DEF) --lef $(KIT_LEFS) --counts $(OWN_QUAD_COUNTS) \
-	  --settings flow/mic_quad/setup.tcl --macro fakeram7_256x32 --pin-layers M3,M5 \
-	  --utilization 0.50,0.66 --aspect 2.07,2.53 --top-layer M6 --scan-chains 4
+	$(call own_quad_layout,$(OWN_QUAD_DEF))
+
+# The quadrant's DEF with its first scan flop renamed as a spare flop, so that a chain runs through a spare
+own-quad-layout-bad:
+	mkdir -p $(OWN_OUT)/bad
+	awk '!flop && $$1 == "-" && $$3 ~ /^SDFH/ && $$2 !~ /^spare_/ { flop = $$2 } \
+	  flop { for (i = 1; i <= NF; i++) if ($$i == flop) $$i = "spare_g99_flop0" } { print }' \
+	  $(OWN_QUAD_DEF) > $(OWN_OUT)/bad/spare_chain.def
+	$(call own_expect_failure,$(call own_quad_layout,$(OWN_OUT)/bad/spare_chain.def),$(OWN_OUT)/bad/spare_chain.log,^FAIL  no spare flop in a chain)
 
 own-top-layout:
 	python3 scripts/check_top_layout.py --def $(OWN_TOP_DEF) --quad-lef $(OWN_QUAD_LEF) --settings flow/cattail_mic/floorplan.tcl

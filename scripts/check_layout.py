@@ -7,6 +7,9 @@ import sys
 from pathlib import Path
 
 
+SPARE = re.compile(r"^spare_(g\d+)_\w+$")
+
+
 class LayoutError(Exception):
     pass
 
@@ -134,6 +137,7 @@ def trace_chains(layout, chains):
         return found
 
     lengths = []
+    members = []
     for chain in range(chains):
         net = driven.get(("PIN", f"scan_in[{chain}]"))
         if net is None:
@@ -147,13 +151,14 @@ def trace_chains(layout, chains):
             if len(scan_inputs) != 1:
                 raise LayoutError(f"chain {chain} reaches {len(scan_inputs)} scan inputs after {length} flops")
             length += 1
+            members.append(scan_inputs[0])
             if length > len(masters):
                 raise LayoutError(f"chain {chain} loops")
             net = driven.get((scan_inputs[0], "QN"))
             if net is None:
                 raise LayoutError(f"chain {chain} ends at {scan_inputs[0]}, whose QN drives nothing")
         lengths.append(length)
-    return lengths
+    return lengths, members
 
 
 def check(args):
@@ -192,6 +197,15 @@ def check(args):
     utilization = filled / (core_width * core_height)
     low, high = args.utilization
     require(low <= utilization <= high, f"utilization {utilization:.3f} within {low} to {high}")
+
+    # Spare groups, counted in the utilization above
+    spares = [c for c in layout["components"] if SPARE.match(c["name"])]
+    groups = {SPARE.match(c["name"]).group(1) for c in spares}
+    spare_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in spares)
+    spare_flops = {c["name"] for c in spares if c["master"].startswith("SDFH")}
+    print(f"spare {len(spares)} cells in {len(groups)} groups ({len(spare_flops)} flops), {spare_area:.1f} um2, "
+          f"{100 * spare_area / (core_width * core_height):.2f}% of the core (utilization "
+          f"{(filled - spare_area) / (core_width * core_height):.3f} without them)")
     for key in ("utilization_pct", "aspect", "cells", "flops", "scan"):
         if key not in counts:
             raise LayoutError(f"figure {key} missing from {args.counts}")
@@ -263,11 +277,15 @@ def check(args):
     # Scan
     plain = [c["name"] for c in layout["components"] if re.match(r"DFF", c["master"])]
     require(not plain, f"every flop is a scan flop ({len(plain)} plain: {' '.join(plain[:3])})")
-    require(counts["flops"] == counts["scan"], f"flow report: {counts['scan']:.0f} scan flops of {counts['flops']:.0f}")
-    lengths = trace_chains(layout, args.scan_chains)
-    scan_flops = sum(1 for c in layout["components"] if c["master"].startswith("SDFH"))
+    require(counts["flops"] == counts["scan"],
+            f"flow report: {counts['scan']:.0f} scan flops of {counts['flops']:.0f}, the spares' included")
+    lengths, members = trace_chains(layout, args.scan_chains)
+    chained = sorted(spare_flops.intersection(members))
+    require(not chained, f"no spare flop in a chain ({len(chained)} found: {' '.join(chained[:3])})")
+    scan_flops = sum(1 for c in layout["components"] if c["master"].startswith("SDFH") and c["name"] not in spare_flops)
     require(sum(lengths) == scan_flops and max(lengths) - min(lengths) <= 1,
-            f"{args.scan_chains} chains of {lengths} flops hold all {scan_flops} scan flops")
+            f"{args.scan_chains} chains of {lengths} flops hold all {scan_flops} scan flops, "
+            f"{len(spare_flops)} spare flops left out")
 
     return failures
 

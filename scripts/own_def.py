@@ -10,6 +10,7 @@ class ReadError(Exception):
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 KIT_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+SPARE = re.compile(r"^spare_(g\d+)_\w+$")
 
 
 def read_components(path):
@@ -55,6 +56,12 @@ def classify(components, macros):
         else:
             raise ReadError(f"{component['name']} has master {master}, which is neither a kit cell nor a listed macro")
     return cells, blocks
+
+
+def spare_cells(cells):
+    """The spare cells among a level's cells, and the names of their groups."""
+    spares = [cell for cell in cells if SPARE.match(cell["name"])]
+    return spares, sorted({SPARE.match(cell["name"]).group(1) for cell in spares})
 
 
 def read_lef_sizes(paths):

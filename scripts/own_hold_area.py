@@ -2,7 +2,7 @@
 """Area of the hold buffers against the cell area of each level, from its final DEF.
 
 Hold buffers are the instances whose name matches --pattern (repair names them hold<N>). The cell area counts
-standard cells only: taps, fill, decap and macros are left out of both figures.
+standard cells only, the spare cells included: taps, fill, decap and macros are left out of both figures.
 
 Seen to fail on a tighter limit: own-hold-bad judges the quadrant against 0.5% on the command line.
 """
@@ -11,7 +11,7 @@ import argparse
 import re
 import sys
 
-from own_def import ReadError, classify, level_paths, read_components, read_lef_sizes
+from own_def import ReadError, classify, level_paths, read_components, read_lef_sizes, spare_cells
 
 
 def main():
@@ -43,6 +43,11 @@ def main():
             failures += verdict == "FAIL"
             print(f"{verdict} {level}: {len(buffers)} hold buffers of {hold_area:.1f} um2 in {cell_area:.1f} um2 of cells, "
                   f"{share:.2f}% (under {args.max_pct:g}%) in {path}")
+
+            spares, groups = spare_cells(cells)
+            spare_area = sum(area[cell["name"]] for cell in spares)
+            print(f"note {level} spares: {len(spares)} spare cells in {len(groups)} groups, {spare_area:.1f} um2 "
+                  f"({100.0 * spare_area / cell_area:.2f}% of the cell area), counted in the cell area above")
     except (ReadError, OSError, re.error) as error:
         print(f"ERROR the check could not run: {error}")
         return 2

@@ -4,7 +4,8 @@
 The top's share is read from the top run's ir/NET.voltage.csv at the copy's pins (rows that name the instance,
 else nodes on the quadrant's supply-pin layer inside its outline), the quadrant's own worst drop from its run's
 ir_drop_pct figure, and the supply from the top's ir_drop_mv and ir_drop_pct. Each copy's top share is held to
-the top's limit and its sum to the sum of both levels' limits, from the locked limits files.
+the top's limit and its sum to the sum of both levels' limits, from the locked limits files. The worst drop over
+each level's spare cells is shown beside them, from the rows of its own run that name those cells.
 
 Seen to fail on a crafted input: own-ir-bad reads the handmade runs in tests/cases/own_ir/bad, where the top
 drops 2.4% at u_quad2's VDD pins.
@@ -18,7 +19,7 @@ import sys
 import tomllib
 from pathlib import Path
 
-from own_def import ReadError, read_components
+from own_def import SPARE, ReadError, read_components
 
 COLUMNS = {
     "instance": ("instance", "inst"),
@@ -67,8 +68,8 @@ def quadrant_lef(path):
     return (float(size.group(1)), float(size.group(2))), layers
 
 
-def outlines(def_path, quads, size):
-    placed = {c["name"]: c for c in read_components(def_path) if c["name"] in quads}
+def outlines(components, def_path, quads, size):
+    placed = {c["name"]: c for c in components if c["name"] in quads}
     boxes = {}
     for quad in quads:
         component = placed.get(quad)
@@ -111,11 +112,51 @@ def read_voltages(path):
     return nodes
 
 
+def spare_drops(level, names, files, supply_mv, ground_nets):
+    """Lines with the worst drop over a level's spare cells on each net, from the rows that name them."""
+    lines = []
+    for path, nodes in files:
+        net = path.name[:-len(".voltage.csv")]
+        ground = net in ground_nets
+        drop = {}
+        for node in nodes:
+            value = node["voltage"] * 1000.0 if ground else supply_mv - node["voltage"] * 1000.0
+            if node["instance"] in names:
+                drop[node["instance"]] = max(value, drop.get(node["instance"], value))
+        # A spare without a row would drop out of the worst figure unseen, so the check stops instead
+        missing = sorted(names - set(drop))
+        if missing:
+            raise ReadError(f"{path}: no row names {len(missing)} of the {len(names)} spare cells of {level}, "
+                            f"the first {missing[0]}")
+        worst = max(drop, key=drop.get)
+        level_pct = 100.0 * max(node["voltage"] * 1000.0 if ground else supply_mv - node["voltage"] * 1000.0
+                                for node in nodes) / supply_mv
+        lines.append(f"spares {level} {net}: {len(names)} cells, worst {100.0 * drop[worst] / supply_mv:.3f}% at "
+                     f"{worst} (level's worst node {level_pct:.3f}%)")
+    return lines
+
+
+def voltage_files(run, supply_mv):
+    files = sorted(Path(run, "ir").glob("*.voltage.csv"))
+    if not files:
+        raise ReadError(f"no ir/*.voltage.csv in {run}")
+    read = []
+    for path in files:
+        nodes = read_voltages(path)
+        for node in nodes:
+            if not 0.0 <= node["voltage"] * 1000.0 <= supply_mv * 1.001:
+                raise ReadError(f"{path}: {node['voltage']} V does not read as a node voltage of a "
+                                f"{supply_mv:.0f} mV supply")
+        read.append((path, nodes))
+    return read
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--quad-run", required=True)
     parser.add_argument("--top-run", required=True)
     parser.add_argument("--top-def", required=True)
+    parser.add_argument("--quad-def", help="the quadrant's layout, for its spare cells")
     parser.add_argument("--quad-lef", required=True)
     parser.add_argument("--quad-limits", required=True)
     parser.add_argument("--top-limits", required=True)
@@ -133,22 +174,16 @@ def main():
             raise ReadError("the top's ir_drop_pct is 0, so the supply cannot be worked out")
         supply_mv = 100.0 * top_figures["ir_drop_mv"] / top_figures["ir_drop_pct"]
         size, pin_layers = quadrant_lef(args.quad_lef)
-        boxes = outlines(args.top_def, args.quads, size)
-        files = sorted(Path(args.top_run, "ir").glob("*.voltage.csv"))
-        if not files:
-            raise ReadError(f"no ir/*.voltage.csv in {args.top_run}")
+        top_components = read_components(args.top_def)
+        boxes = outlines(top_components, args.top_def, args.quads, size)
+        files = voltage_files(args.top_run, supply_mv)
 
         print(f"supply {supply_mv:.1f} mV; quadrant's own worst drop {quad_figures['ir_drop_pct']:.3f}%; "
               f"limits: top {top_limit:g}%, quadrant {quad_limit:g}%, both {top_limit + quad_limit:g}%")
         print(f"{'copy':8} {'net':5} {'pins':>5} {'top at pins':>12} {'own':>7} {'sum':>7}")
-        for path in files:
+        for path, nodes in files:
             net = path.name[:-len(".voltage.csv")]
             ground = net in args.ground_nets
-            nodes = read_voltages(path)
-            for node in nodes:
-                if not 0.0 <= node["voltage"] * 1000.0 <= supply_mv * 1.001:
-                    raise ReadError(f"{path}: {node['voltage']} V does not read as a node voltage of a "
-                                    f"{supply_mv:.0f} mV supply")
             for quad in args.quads:
                 pins = [node for node in nodes if node["instance"] == quad]
                 if not pins:
@@ -165,6 +200,21 @@ def main():
                     failures.append(f"{quad} {net}: the top drops {top_pct:.3f}% at its pins (top's limit {top_limit:g}%)")
                 if total > top_limit + quad_limit:
                     failures.append(f"{quad} {net}: its cells see {total:.3f}% (limit {top_limit + quad_limit:g}%)")
+
+        # Spare cells of each level, shown only: the worst cell of each level is judged above or by sign-off
+        levels = [("cattail_mic", args.top_def, top_components, args.top_run, files)]
+        if args.quad_def:
+            levels.append(("mic_quad", args.quad_def, read_components(args.quad_def), args.quad_run, None))
+        else:
+            print("spares mic_quad: not read, since no quadrant DEF was given")
+        for level, def_path, components, run, level_files in levels:
+            names = {c["name"] for c in components if SPARE.match(c["name"])}
+            if not names:
+                print(f"spares {level}: none in {def_path}")
+                continue
+            for line in spare_drops(level, names, level_files or voltage_files(run, supply_mv), supply_mv,
+                                    args.ground_nets):
+                print(line)
     except (ReadError, OSError, ValueError, KeyError, tomllib.TOMLDecodeError) as error:
         print(f"ERROR the check could not run: {error}")
         return 2
