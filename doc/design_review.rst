@@ -369,3 +369,73 @@ on release 1.0's routed top. The plan for it was reviewed in the same way.
        The whole top is repaired with every release 1.0 cell held, and the
        taps spread 2.2 ps in the flow (``eco-cells-4``); sign-off's slack
        passes at every mode and corner in run ``release-1.1``
+
+Release 2.0 review
+------------------
+
+Release 2.0 lays out both levels again, with the time stamp in the RTL and
+spare cells for metal-only ECOs (*Cattail-MIC specification*, Spare cells). The
+plan for it was reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Groups of 2 um2 fill the 16.3 um2 that the quadrant's fixed core had
+       below 63% in release 1.0, so any growth of repair takes the routed
+       quadrant over the limit and would need a new floorplan.
+     - serious
+     - Hold buffers are reduced at their cause first, as a step with its
+       own target. The group count is derived from a layout with spares as
+       floor((0.63 x core - placed area without spares - 5 um2) / group
+       area).
+     - ``runs/hold_buffers.rst`` (3,470 hold buffers of 270.4 um2 down to
+       1,404 of 118.0 um2); the quadrant's utilization on the routed layout
+       in ``own-quad-layout`` (``runs/relayout.rst``)
+   * - S2
+     - A metal-only release 2.1 compares its layout with a rebuild of
+       release 2.0, not with what went to masks. A placer or repair that
+       changed between releases moves a cell, and the frozen check still
+       passes because both sides are the rebuild.
+     - serious
+     - Each level's base-layout digest is committed with the tool versions
+       (``tools/base_layout/``), and ``make digest-check`` fails on any
+       difference.
+     - ``make digest-check`` in CI and in ``make signoff``;
+       ``make digest-check-bad`` fails on one moved cell
+   * - S3
+     - A fixed status stops only the placer. Tie-fanout repair gives each
+       tied pin its own tie cell, and design repair buffers a tie net over
+       the fanout limit, so every group would be connected to new cells.
+     - moderate
+     - Spare and tie cells and tie nets are dont_touch from placement on,
+       two tie cells a group keep each tie net at 17 inputs, and the spare
+       check runs after placement, after each repair and after fill.
+     - ``scripts/check_spares.py`` in each stage of both levels' flows;
+       the layout tool's repair reported the ties as held (``RSZ-9918``)
+       and left them alone
+   * - S4
+     - A layout check that fails on any connected spare, with every spare
+       flop kept out of the chains, fails the first spare that release 2.1
+       uses, and nothing records which spares remain.
+     - moderate
+     - Each ECO lists the spare pins it connects in
+       ``eco/spares_used.txt``, its [frozen] table cites the list, the
+       spare check accepts exactly those and prints the free groups, and a
+       used spare flop joins a chain in the same ECO.
+     - ``make spare-checks-bad`` (a connected output fails, and passes once
+       listed); release 2.1's spare check and scan shift
+   * - S5
+     - Groups on a regular grid before global placement cannot also be
+       denser beside the configuration unit, the DMA engine and the return
+       select, which have no placement region.
+     - moderate
+     - One uniform grid a level (11.34 x 9.72 um in the quadrant, 27 um at
+       the top), with no denser placement.
+     - the spare check's count and pitch at every stage

@@ -14,3 +14,4 @@ ASAP7 at 1.4 GHz.
    design_review
    dft
    own_checks
+   releases

@@ -1060,70 +1060,103 @@ A value of 1 takes about a third off the size with throughput unchanged.
      - not yet run
      - not yet run
 
-Release 1.1: conflict time stamp
---------------------------------
+Spare cells
+-----------
 
-Release 1.1 adds ``CYCLE``, ``CONFLICTCYCLE`` and ``CONFLICTFIRST`` to the
-spine's configuration unit (*Cattail-MIC interface*, Conflict time stamp).
-The quadrant does not change, and release 1.0's layout is frozen, so the
-change is made as an ECO on release 1.0's routed top. Release 1.0's RTL,
-constraints, scripts, model and bench stay as they are, and ``make`` still
-rebuilds its layouts byte for byte and signs them off. The changes to the
-RTL, model, bench and bench programs are patches in ``eco/``, which make
-applies to a copy in ``build/eco/src``.
+Release 2.0 is the base for metal-only ECOs, so both levels carry spare cells
+from the floorplan on. A spare group is a small cluster of regular-threshold
+cells chosen for the fixes a block like this needs:
 
-The new logic in ``mic_ahb_config`` is 167 flops: the 32-bit counter, a
-second counter that runs 7 cycles behind it and gives the stamp, the byte
-carries of both, the stamp, the first-conflict word, the 32-bit arrival
-register of ``cfg_conflict`` and the armed flag, with three more words in the
-read mux. Each counter steps byte by byte, with each byte's carry registered
-a cycle ahead, because synthesis at the top's relaxed clock made a 32-bit
-incrementer and subtractor 18 gates deep. The arrival register is the only new load on the
-quadrants' ``cfg_conflict`` pins, and the ``CONFLICT`` read word is taken
-from it too, so that no quadrant pin reaches the read mux, whose inputs are
-on the top's tightest port group.
+.. list-table::
+   :header-rows: 1
 
-The ECO stages (``flow/cattail_mic_eco``, ``mk/eco.mk``) are:
+   * - Cells
+     - Count
+   * - ``SDFHx1_ASAP7_75t_R`` (the design's scan flop, in RVT)
+     - 2
+   * - ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``
+     - 2 each
+   * - ``AOI22x1``, ``OAI22x1``, ``XOR2x2``, ``AO22x1``
+     - 1 each
+   * - ``TIELOx1``
+     - 2
 
-1. Synthesis of the patched RTL with the top's own script and constraints,
-   and the synthesis-only lines of ``constraints/cattail_mic_eco.synth.sdc``,
-   which take the DMA engine's paths out: they miss in synthesis, and would
-   relax the array clock so that the new logic is mapped for area. The ECO
-   keeps the DMA engine's release 1.0 cells, so nothing else reads them.
-2. ``insert``: the fan-in cones of the new registers and of the changed
-   ``spine_read`` register are copied from that netlist into release 1.0's
-   final database, where registers match by name
-   (``scripts/eco_cones.py``). The old read word's gates are swept once
-   nothing reads them. The new flops are scan flops from the start. Each
-   new cell takes the free run of sites nearest to its first place (the
-   mean of the cells it connects to, drawn into a window of the spine east
-   of the configuration unit, 280 to 320 by 95 to 130 um), under which no
-   wire lies on M1, and for a flop none on M2 either. Fillers come out first
-   and the fill stage puts each one back whose site stays free. The new
-   flops hang on the clock leaves and scan enables of nearby spine
-   registers, at most 16 new loads on each, and are stitched into the chain
-   of the nearest configuration register as soon as they are placed, so
-   that routing and hold repair see their scan paths.
-3. ``route``: the changed nets are routed along the incremental global
-   routes of the insert stage, with the rest of the routing in place. The
-   router may move neighbours to make room. Holding every other net's wires
-   fixed was tried and left out, since the changed nets then found too few
-   tracks.
-4. ``repair``: the whole top is timed on extracted parasitics with
-   ``scan_en`` free and repaired for setup and hold, with every release 1.0
-   cell held; a held cell that the repair's own legalizing shifted is put
-   back. The changed nets are then routed again the same way.
-5. ``fill`` and the reports of release 1.0's top: timing, the tap report and
-   the GDS.
+All 14 cells are ``_R`` masters, which keeps the SLVT share where it was. The
+gates are the x1 sizes, since the flow bars the xp sizes, and ``XOR2x2`` is
+smaller than ``XOR2x1`` in this library. A group takes 1.983 um2 with its tie
+cells. Every input is tied low, the flops' ``CLK``, ``SE`` and ``SI``
+included, so spares add no clock sink, no scan length and no switching. Each
+tie cell drives 17 of the 34 inputs, and the outputs are left open. Spare
+flops stay out of the scan chains.
 
-Routing demand, not free area, sets where the new cells go. The spine over
-the configuration unit is about 35% full of cells but carries two to three
-times the wire of the window east of it, and cells dropped beside the unit
-left routes that did not close (``runs/eco_conflict_stamp.rst``).
+``flow/common/spares.tcl`` places one group at each point of a uniform grid
+over the core, in whole sites and rows. It finds by query the rows, the placed
+cells, each macro with its halo and pin edge, the blockages, the block's pin
+areas and, at the top, the H-tree's buffers, and drops a point where a group
+does not fit within 5 um along its row. The groups are fixed, and every spare
+cell, tie cell and tie net is dont_touch from the moment it is placed, so the
+placer, tie-fanout repair, design repair, resizing and buffering leave them
+alone. In the quadrant the groups are placed by the floorplan, after the taps,
+pins and power grid. At the top they are placed after the H-tree and before
+global placement, so that they keep clear of the tree's buffers. The four
+quadrant copies carry the same groups, mirrored with them.
 
-The ECO has its own sign-off, ``signoff/cattail_mic_eco.toml``, with the top's
-limits unchanged and a [frozen] table against release 1.0's final DEF
-(``signoff/cattail_mic_eco.frozen.toml``, generated by
-``scripts/eco_frozen.py``): ports, pins, pin order, outline, placement and
-clock tree are kept, and the removed and moved cells and the new clock sinks
-are its exceptions.
+Spare count
+~~~~~~~~~~~
+
+The quadrant's core is fixed at 12,644.4 um2, so 63% leaves 7,966.0 um2 for
+cells and SRAMs. The SRAMs take 2,809.0 um2. Hold buffers were first reduced at
+their cause (``runs/hold_buffers.rst``), which took the cell area from
+5,140.5 um2 to 4,976.4 um2. Spares change the placement around them, and
+repair's area with it: three re-layouts with 88, 83 and 77 groups held
+4,983.4, 4,999.1 and 4,962.1 um2 of cells besides the spares
+(``runs/relayout.rst``). The first two came out at 63.01% and 63.05%, over
+the limit. The count therefore takes the largest of these areas, with the
+5 um2 margin::
+
+  floor((7,966.0 - 2,809.0 - 4,999.1 - 5) / 1.983) = 77 groups
+
+A uniform grid of 11.34 x 9.72 um holds exactly 77 groups once the points in
+the SRAM halos, at their pin edges and at the block's pins are dropped. The
+quadrant therefore carries 77 groups (152.7 um2, 1,232 cells), and its
+routed layout fills 62.67% of the core. Each of the four copies carries the
+same groups.
+
+The top has room: about 9,300 um2 of cells over some 34,000 um2 of spine and
+column. A 27 um grid holds 47 groups there once the points on the quadrants,
+at the pins and beside the H-tree are dropped (93.2 um2, 752 cells, about
+1.3% of the top's cells).
+
+Used spares and base layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An ECO that connects spare pins lists them, by instance and pin, in
+``eco/spares_used.txt``, and its [frozen] table names those spares under
+``except`` with the list as the reason (``scripts/eco_frozen.py --spares``).
+A spare flop that an ECO uses joins a chain in the same ECO.
+``scripts/check_spares.py`` holds each level to its group count, grid,
+cell offsets and fixed status, and to the places of the stage that placed
+them. It fails on any spare pin connected that the list does not name,
+accepts exactly the listed ones, and prints the groups still free. The flow
+runs it after placement, after each repair and after fill, and ``make
+spare-checks`` runs it on both final layouts. Release 2.0 uses no spare.
+
+A metal-only ECO needs the base layers that went to masks, not a rebuild that
+happens to be close. ``tools/base_layout/`` holds, for each level, a digest of
+the final layout (every cell's name, master, status, place and orientation,
+fillers and spares included) with the versions of the tools that made it,
+written by ``make digests``. ``make digest-check`` rebuilds nothing itself, but
+fails on any difference between a layout and its digest, so a rebuild of the
+release that moves one cell fails it.
+
+ECOs
+----
+
+The scripts of release 1.1's ECO that a later ECO can use are kept in
+general form: ``scripts/eco_cones.py`` finds the fan-in cones of new and
+changed registers between two synthesized netlists, ``flow/eco/insert.tcl``
+brings them into a routed level, ``flow/eco/route.tcl`` routes the changed
+nets, and ``scripts/eco_frozen.py`` writes the [frozen] table. A metal-only
+ECO maps its cones onto spare cells in place of new ones, and clears
+dont_touch on the spare cells and tie nets that it rewires. The history of
+release 1.1's ECO is in *Cattail-MIC releases*.
