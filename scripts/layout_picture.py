@@ -87,6 +87,22 @@ def instances(top, master=None, name_pattern=None):
     return found
 
 
+SPARE_COLOUR = "#c2185b"
+
+
+def draw_spares(picture, top, pixel):
+    """Spare groups as magenta marks, a few pixels wide so that each group shows; returns the group count."""
+    spares = instances(top, name_pattern=r"^spare_")
+    if not spares:
+        raise PictureError("no spare cell (spare_*) in the DEF")
+    marks = db.Region()
+    for _, box in spares:
+        marks.insert(box)
+    marks.merge()
+    picture.draw(marks.sized(picture.dbu(1.5 * pixel)), hex_colour(SPARE_COLOUR))
+    return len({re.match(r"spare_(g\d+)_", name).group(1) for name, _ in spares})
+
+
 def edge_pins(layout, top, die):
     """Pin shapes on each die edge, by edge (west, east, south, north)."""
     tolerance = 0.01
@@ -324,6 +340,8 @@ def quad_picture(args):
         centre = box.to_dtype(layout.dbu).center()
         picture.label(name.split(".")[0], centre.x, centre.y, text_pixels, rotate=True, plate=sram_fill)
 
+    spare_groups = draw_spares(picture, top, pixel)
+
     # Pins as ticks below the edge, coloured by group, with each group's span and name under them
     for (label, boxes), (left, right, middle, _, _), colour, row in zip(groups.items(), spans, GROUP_COLOURS, rows):
         colour = hex_colour(colour)
@@ -339,12 +357,12 @@ def quad_picture(args):
         picture.draw(picture.box(db.DBox(left, bar_y - pixel, max(right, left + 2 * pixel), bar_y + pixel)), colour)
         picture.label(label, middle, bar_y - (4 + text_pixels / 2) * pixel, text_pixels, colour)
 
-    title = f"{top.name}: {len(srams)} x {args.sram}, {len(pins):,} pins on the spine edge"
+    title = f"{top.name}: {len(srams)} SRAMs, {spare_groups} spare groups (magenta), {len(pins):,} spine-edge pins"
     picture.label(title, die.left + 0.5 * picture.label_width(title, text_pixels), die.top + title_height / 2,
                   text_pixels)
 
     size = picture.save(args.out)
-    print(f"picture: {top.name}, {len(srams)} {args.sram}, {len(pins)} spine-edge pins in "
+    print(f"picture: {top.name}, {len(srams)} {args.sram}, {spare_groups} spare groups, {len(pins)} spine-edge pins in "
           f"{len(groups)} groups, {picture.width} x {picture.height} px, {size // 1024} KB, {args.out}")
 
 
@@ -415,6 +433,7 @@ def top_picture(args):
     for _, box in stations:
         station_region.insert(box)
     picture.draw(station_region.sized(picture.dbu(0.4 * pixel)), hex_colour("#1b5e20"))
+    spare_groups = draw_spares(picture, top, pixel)
 
     # West-edge pins as ticks outside the edge
     ticks = db.Region()
@@ -455,57 +474,9 @@ def top_picture(args):
 
     size = picture.save(args.out)
     in_column = sum(1 for _, box in stations if column.contains(box.to_dtype(layout.dbu).center()))
-    print(f"picture: {top.name}, {len(quads)} {args.block}, {len(stations)} edge-station cells, {in_column} of them "
+    print(f"picture: {top.name}, {len(quads)} {args.block}, {spare_groups} spare groups, {len(stations)} edge-station cells, {in_column} of them "
           f"in the column, {len(tree_nets)} H-tree nets, {len(tree_cells)} H-tree cells, {len(pins)} west-edge pins, "
           f"{picture.width} x {picture.height} px, {size // 1024} KB, {args.out}")
-
-
-# ECO window
-
-def eco_picture(args):
-    layout, top = read_def(args.def_file, args.lef)
-    names = {line.split()[0].replace("\\", "") for line in open(args.cells) if line.strip()}
-    if not names:
-        raise PictureError(f"{args.cells} names no cell")
-    new_cells = []
-    old_cells = []
-    for inst in top.each_inst():
-        name = (inst.property("inst") or "").replace("\\", "")
-        if inst.cell.name.startswith(("FILLER", "TAPCELL")):
-            continue
-        box = inst.bbox().to_dtype(layout.dbu)
-        (new_cells if name in names else old_cells).append((inst.cell.name, box))
-    missing = len(names) - len(new_cells)
-    if missing:
-        raise PictureError(f"{missing} of the {len(names)} new cells are not in the DEF")
-
-    # The window: the new cells' extent with a margin, in the die's aspect ratio
-    extent = db.DBox()
-    for _, box in new_cells:
-        extent += box
-    margin = args.margin
-    window = db.DBox(extent.left - margin, extent.bottom - margin, extent.right + margin, extent.top + margin)
-    routing, _ = signal_routing(layout, top)
-    picture = Picture(layout.dbu, window, args.width)
-    picture.draw(routing & picture.box(window), ROUTING_GREY)
-    old_region = db.Region()
-    for _, box in old_cells:
-        if window.overlaps(box):
-            old_region.insert(picture.box(box))
-    picture.draw(old_region, hex_colour("#c9d6e8"), hex_colour("#7f93b3"))
-    flops = db.Region()
-    gates = db.Region()
-    for master, box in new_cells:
-        (flops if master.startswith(("SDF", "DFF")) else gates).insert(picture.box(box))
-    picture.draw(gates, hex_colour("#f4a340"), hex_colour("#a35a00"))
-    picture.draw(flops, hex_colour("#d01c1c"), hex_colour("#7a0000"))
-    title = f"release 1.1 ECO: {flops.count()} new flops (red), {gates.count()} gates (orange)"
-    pixel = window.width() / args.width
-    picture.label(title, window.left + 0.5 * picture.label_width(title, args.text) + 6 * pixel,
-                  window.top - (args.text / 2 + 6) * pixel, args.text, plate=0xffffff)
-    size = picture.save(args.out)
-    print(f"picture: {top.name}, {len(new_cells)} new cells in a window of {window.width():.0f} x "
-          f"{window.height():.0f} um, {picture.width} x {picture.height} px, {size // 1024} KB, {args.out}")
 
 
 def main():
@@ -523,12 +494,7 @@ def main():
         "htree_tap_w_n_clk", "htree_tap_w_s_clk", "htree_tap_e_n_clk", "htree_tap_e_s_clk"])
     top.add_argument("--width", type=int, default=840, help="pixels")
     top.add_argument("--text", type=float, default=24, help="label height in pixels")
-    eco = levels.add_parser("eco", help="the window of an ECO in the spine, with its new cells marked")
-    eco.add_argument("--cells", required=True, help="the new cells, one name a line")
-    eco.add_argument("--margin", type=float, default=10, help="um around the new cells")
-    eco.add_argument("--width", type=int, default=900, help="pixels")
-    eco.add_argument("--text", type=float, default=16, help="label height in pixels")
-    for level in (quad, top, eco):
+    for level in (quad, top):
         level.add_argument("--def", dest="def_file", required=True)
         level.add_argument("--lef", nargs="+", required=True)
         level.add_argument("--out", required=True)
@@ -537,8 +503,6 @@ def main():
     try:
         if args.level == "quad":
             quad_picture(args)
-        elif args.level == "eco":
-            eco_picture(args)
         else:
             top_picture(args)
     except PictureError as error:
