@@ -86,7 +86,7 @@ def main():
     args = parser.parse_args()
     try:
         lines = digest(args.def_file, args.tools)
-        lines.insert(0, "# Base layout digest: components sorted by name, then name, master, status, x, y, orientation")
+        lines.insert(0, "# Base layout digest, written by scripts/layout_digest.py (make digests); do not edit. Components sorted by name, then name, master, status, x, y, orientation")
         if args.write:
             Path(args.write).write_text("\n".join(lines) + "\n")
             print(f"digest: {lines[4]}, {lines[-1]} written to {args.write}")
