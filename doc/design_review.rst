@@ -436,6 +436,6 @@ plan for it was reviewed in the same way.
        denser beside the configuration unit, the DMA engine and the return
        select, which have no placement region.
      - moderate
-     - One uniform grid a level (11.34 x 9.72 um in the quadrant, 27 um at
-       the top), with no denser placement.
+     - One uniform grid a level (11.34 x 9.72 um in the quadrant, 27 x 28 um
+       at the top), with no denser placement.
      - the spare check's count and pitch at every stage

@@ -15,3 +15,4 @@ ASAP7 at 1.4 GHz.
    dft
    own_checks
    releases
+   ci

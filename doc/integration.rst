@@ -211,21 +211,57 @@ change is not ordered with accesses in flight. A write to a stream's
 ``CTRL`` restarts that stream, and fires around the write use the old or new
 value as *Cattail-MIC interface, Where requests meet* describes.
 
-Release 1.1 adds three read-only registers at ``0x0034`` to ``0x003C``
+Release 1.1 added three read-only registers at ``0x0034`` to ``0x003C``
 (``CONFLICTCYCLE``, ``CONFLICTFIRST`` and ``CYCLE``, *Cattail-MIC
 interface*, Conflict time stamp), which read as zero in release 1.0, and
-``CONFLICT`` reads a conflict one cycle later than before. Software tells
-the releases apart by reading ``CYCLE`` twice. The change is an ECO inside
-the spine: no pin, outline, supply or clock requirement changes, and the
-quadrant's views are release 1.0's. Release 1.1's views of the block (run
-``release-1.1``, ``runs/release_1_1.rst``) give every AHB-Lite pin but
-``ahb_htrans[0]`` the same arcs as release 1.0's, to the tenth of a ps in
-the largest entry of each kind: at SS setup 222.7 ps against the 325.3 ps
-allowance, hold 76.3 ps against 146.7 ps and clock to output 472.5 ps
-against 634.7 ps (TT 130.3, 59.0 and 345.9 ps; FF 95.8, 49.6 and 275.9
-ps), all inside their budgets as in the table under Views. The ECO's logic
-sits behind the AHB-Lite registers on the array clock, so it adds no path
-from or to an ``ahb_`` pin.
+``CONFLICT`` reads a conflict one cycle later than before. Release 2.0 has the
+same registers in its RTL. Software tells release 1.0 from the later releases
+by reading ``CYCLE`` twice, and cannot tell release 2.0 from release 1.1.
+
+Release 2.0
+-----------
+
+Release 2.0 is a full re-layout of both levels with release 1.1's function
+and spare cells for metal-only ECOs. For the chip nothing changes in the pins,
+their order and layers, the outlines, the supplies or the clock requirements:
+both floorplans are fixed figures, and the layout checks hold the die and the
+quadrant origins to them. The registers and their addresses are release
+1.1's. Every standard cell and wire inside the block is placed anew, so the
+block's GDS, netlists, SPEF and timing models must be taken again from
+release 2.0's hand-off.
+
+Spare groups
+~~~~~~~~~~~~
+
+Each group holds two ``SDFHx1``, two each of ``INVx1``, ``BUFx2``,
+``NAND2x1`` and ``NOR2x1``, one each of ``AOI22x1``, ``OAI22x1``, ``XOR2x2``
+and ``AO22x1``, all RVT, and two ``TIELOx1`` that hold every input low. The
+groups are named ``spare_gNN`` and their cells ``spare_gNN_CELL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Grid
+     - Copies in the block
+     - Groups in the block
+   * - ``mic_quad``
+     - 77 (``spare_g00`` to ``spare_g76``)
+     - 11.34 x 9.72 um over the core, from (x, y) as ``check_spares.py``
+       prints it, clear of the SRAMs' halos and pin edges and of the pins
+     - 4, mirrored with ``u_quad0`` to ``u_quad3``
+     - 308
+   * - ``cattail_mic``
+     - 45 (``spare_g00`` to ``spare_g44``)
+     - 27 x 28 um over the spine and the column, clear of the quadrants, the
+       pins and the H-tree's buffers
+     - 1
+     - 45
+
+``python3 scripts/check_spares.py`` on a level's final DEF lists the free
+groups, and ``eco/spares_used.txt`` lists the spare pins that ECOs have
+connected (none in release 2.0).
 
 Power
 -----
@@ -288,13 +324,7 @@ inputs must exist, and ``HANDOFF_SOURCE`` points the target at another build
 folder. Release 1.0's views come from the signed-off layouts of run ``release-1``
 (``runs/release.rst``).
 
-The same target then writes release 1.1's views of the block into
-``build/handoff/release-1.1/cattail_mic/``, from the ECO's final database and
-routed DEF (``build/eco/layout``) and the parasitics of the ECO's own sign-off
-run (``build/signoff/cattail_mic_eco/parasitics``). Release 1.1 has no
-quadrant views of its own: its block links and merges release 1.0's
-quadrant views, which the ECO leaves as they are. The files and checks are
-those of the table below, and each ``MANIFEST`` names the commit and the
+The files and checks are those of the table below, and each ``MANIFEST`` names the commit and the
 database it came from.
 
 .. list-table::

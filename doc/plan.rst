@@ -1123,9 +1123,10 @@ routed layout fills 62.67% of the core. Each of the four copies carries the
 same groups.
 
 The top has room: about 9,300 um2 of cells over some 34,000 um2 of spine and
-column. A 27 um grid holds 47 groups there once the points on the quadrants,
-at the pins and beside the H-tree are dropped (93.2 um2, 752 cells, about
-1.3% of the top's cells).
+column. A grid of 27 x 28 um holds 45 groups there once the points on the
+quadrants, at the pins and beside the H-tree are dropped (89.2 um2, 720 cells,
+about 1.2% of the top's cells). A 27 um grid holds 47, but with it the top's
+placement repair took a path that did not close (``runs/relayout.rst``).
 
 Used spares and base layers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

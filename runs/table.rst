@@ -957,6 +957,156 @@ on the SRAM's typical-only model are estimates.
      - not routed
      - not measured
      - `eco_conflict_stamp.rst`_
+   * - quad-hold-1
+     - mic_quad
+     - final; hold repair pads only ends that miss its margin
+     - +3.0
+     - 0
+     - +1.1
+     - 0
+     - 0 (router)
+     - 4977
+     - `hold_buffers.rst`_
+   * - quad-hold-2
+     - mic_quad
+     - final; as quad-hold-1, no hold repair at the clock stage
+     - +3.1
+     - 0
+     - +1.0
+     - 0
+     - 0 (router)
+     - 4971
+     - `hold_buffers.rst`_
+   * - quad-hold-3
+     - mic_quad
+     - final; as quad-hold-2, as committed (d32fd22)
+     - +3.3
+     - 0
+     - +0.1
+     - 0
+     - 0 (router)
+     - 4976
+     - `hold_buffers.rst`_
+   * - top-hold-1
+     - cattail_mic
+     - final; release 2.0 RTL, no spares, on quad-hold-3's views
+     - +44.9
+     - 0
+     - +3.6
+     - 0
+     - 0 (router)
+     - 9235
+     - `relayout.rst`_
+   * - top-edge-1
+     - cattail_mic
+     - global route; edge stations held in the column; stopped
+     - -28.9
+     - -158.5
+     - -3.3
+     - 279
+     - not run
+     - 9355
+     - `relayout.rst`_
+   * - quad-relayout-1
+     - mic_quad
+     - final; 88 spare groups; 63.01%, over
+     - +3.0
+     - 0
+     - +3.3
+     - 0
+     - 0 (router)
+     - 5158
+     - `relayout.rst`_
+   * - quad-relayout-2
+     - mic_quad
+     - final; 83 spare groups; 63.05%, over
+     - +3.0
+     - 0
+     - +1.8
+     - 0
+     - 0 (router)
+     - 5164
+     - `relayout.rst`_
+   * - quad-relayout-3
+     - mic_quad
+     - final; 77 spare groups; 62.67%
+     - +3.0
+     - 0
+     - +3.5
+     - 0
+     - 0 (router)
+     - 5115
+     - `relayout.rst`_
+   * - quad-relayout-4
+     - mic_quad
+     - final; as quad-relayout-3 with tie nets renamed, same figures
+     - +3.0
+     - 0
+     - +3.5
+     - 0
+     - 0 (router)
+     - 5115
+     - `relayout.rst`_
+   * - quad-signoff-7
+     - mic_quad
+     - whole sign-off on quad-relayout-4: SIGNOFF PASS, 28 checks
+     - +5.1
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 5115
+     - `relayout.rst`_
+   * - top-spares-0
+     - cattail_mic
+     - global route; 47 spare groups on quad-hold-3's views
+     - +16.4
+     - 0
+     - +10.0
+     - 0
+     - not run
+     - 9291
+     - `relayout.rst`_
+   * - top-relayout-1
+     - cattail_mic
+     - route; 47 spare groups, 27 um; repair on the routed database stopped on extraction faults
+     - -38.2
+     - -50.4
+     - -2.4
+     - 0
+     - not finished
+     - 9736
+     - `relayout.rst`_
+   * - top-relayout-2
+     - cattail_mic
+     - global route; as top-relayout-1 with density 0.62; stopped
+     - +17.6
+     - 0
+     - +0.8
+     - 0
+     - not run
+     - 9637
+     - `relayout.rst`_
+   * - top-spares-1
+     - cattail_mic
+     - final; 45 spare groups, 27 x 28 um (91dace0)
+     - +37.1
+     - 0
+     - +6.3
+     - 0
+     - 0 (router)
+     - 9261
+     - `relayout.rst`_
+   * - top-spares-2
+     - cattail_mic
+     - final; 47 spare groups, 28 x 27 um; stopped in the GDS stream
+     - +41.5
+     - 0
+     - +3.9
+     - 0
+     - 0 (router)
+     - 9329
+     - `relayout.rst`_
 
 .. _cattail_mic_first_trial.rst: cattail_mic_first_trial.rst
 .. _cattail_mic_regions.rst: cattail_mic_regions.rst
@@ -974,3 +1124,5 @@ on the SRAM's typical-only model are estimates.
 .. _release.rst: release.rst
 .. _eco_conflict_stamp.rst: eco_conflict_stamp.rst
 .. _release_1_1.rst: release_1_1.rst
+.. _hold_buffers.rst: hold_buffers.rst
+.. _relayout.rst: relayout.rst
