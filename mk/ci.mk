@@ -87,9 +87,10 @@ ci-top-early: ci-top-place ci-quad-early
 ci-eqcheck-top: ci-top-route ci-quad-checks
 	$(call ci_lane,eqcheck-top)
 
-# Slack, router markers and the top's floorplan targets, then scan shift through every chain of the top
+# Slack, router markers and the top's floorplan targets, scan shift through every chain of the top, the spares
+# and base-layout digests of both levels, and their checks on broken copies
 ci-checks: ci-top-route
-	$(call ci_lane,ci-layout-checks scan-check-top)
+	$(call ci_lane,ci-layout-checks scan-check-top spare-checks spare-checks-bad digest-check-bad)
 
 ci-layout-checks:
 	python3 scripts/check_slack.py mic_quad=$(BUILD)/mic_quad/final.timing.rpt \

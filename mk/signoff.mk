@@ -28,7 +28,7 @@ signoff-quad-layouts:
 	wait $$layouts || { code=1; echo "layout of the top failed:"; tail -20 $(BUILD)/signoff/layouts.out; }; exit $$code
 
 signoff:
-	@failed=""; for step in signoff-quad-layouts signoff-top own-checks scan-check reset-x-check port-groups; do \
+	@failed=""; for step in signoff-quad-layouts signoff-top own-checks scan-check reset-x-check port-groups spare-checks; do \
 	  echo "== $$step $$(date -u +%H:%M:%S)"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
 	for run in mic_quad cattail_mic; do \
