@@ -109,6 +109,21 @@ releases 1.0 and 1.1 (ten lanes, and thirteen in ``ci-lanes-4`` and
      - 38c863a
      - 39 min 48 s
      - the release run of release 1.1 (up to 14 threads), at the lowest priority
+   * - ``ci-lanes-6``
+     - 92a466b
+     - 22 min 3 s; ``ci-checks`` failed
+     - the top's whole sign-off run (``-j 8``), at a lower priority
+
+In ``ci-lanes-6``, the first run of release 2.0's ten lanes, nine passed:
+``ci-bench`` 291 s, ``ci-quad-flow`` 365 s, ``ci-top-place`` 213 s,
+``ci-mutants`` 726 s, ``ci-quad-early`` 370 s, ``ci-quad-checks`` 28 s,
+``ci-top-route`` 455 s, ``ci-eqcheck-top`` 18 s and ``ci-top-early`` 587 s.
+``ci-checks`` stopped after 66 s on ``No rule to make target '/final.def'``,
+since ``mk/spares.mk`` named a folder of ``mk/top.mk`` before that file was
+read. With that fixed (9e85b86), the lane's steps passed in the same clone:
+``make spare-checks`` (85 s) found both rebuilt layouts equal to their
+committed digests, and the spare and digest checks failed on their broken
+copies as they must. Release 2.0's CI has not yet been timed alone.
 
 The same steps ran up to two thirds slower beside other runs (the quadrant's
 flow lane took 132, 208 and 222 s in the first three), and the cause was not

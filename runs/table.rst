@@ -1107,6 +1107,26 @@ on the SRAM's typical-only model are estimates.
      - 0 (router)
      - 9329
      - `relayout.rst`_
+   * - top-signoff-10
+     - cattail_mic
+     - whole sign-off on top-spares-1; running at this commit
+     - not answered
+     - not answered
+     - not answered
+     - 0
+     - not answered
+     - 9261
+     - `relayout.rst`_
+   * - ci-lanes-6
+     - both
+     - bash .ci/run on a clean clone of 92a466b: 9 of 10 lanes pass in 22 min 3 s; ci-checks fixed in 9e85b86
+     -
+     -
+     -
+     -
+     -
+     -
+     - `ci.rst <../doc/ci.rst>`_
 
 .. _cattail_mic_first_trial.rst: cattail_mic_first_trial.rst
 .. _cattail_mic_regions.rst: cattail_mic_regions.rst

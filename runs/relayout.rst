@@ -1,0 +1,186 @@
+Release 2.0 re-layout
+=====================
+
+Runs ``quad-relayout-1`` to ``quad-relayout-4``, ``quad-signoff-7``, ``top-relayout-1`` to
+``top-relayout-3`` and ``top-spares-1`` to ``top-spares-3``. Both levels were laid out again from the RTL
+with release 1.1's function, the hold repair of ``runs/hold_buffers.rst`` and spare groups placed before
+global placement (*Cattail-MIC specification*, Spare cells). Limits, outlines, the H-tree and port budgets
+are release 1.0's.
+
+.. image:: mic_quad_relayout.png
+   :width: 600
+
+.. image:: cattail_mic_relayout.png
+   :width: 600
+
+The spare groups are magenta in both pictures (``make quad-image top-image``).
+
+Quadrant
+--------
+
+The first count came from the plan's formula on ``quad-hold-3``, which had no spares. Spares change the
+placement around them, and repair's area moved with them by more than the 5 um2 margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Groups, grid (um)
+     - Other cells (um2)
+     - Utilization
+     - Setup, hold in the flow (ps)
+     - SLVT
+   * - ``quad-relayout-1``
+     - 88, 11.34 x 9.18
+     - 4,983.4
+     - 63.01%, over
+     - +3.0, +3.3
+     - 8.3%
+   * - ``quad-relayout-2``
+     - 83, 10.80 x 8.64
+     - 4,999.1
+     - 63.05%, over
+     - +3.0, +1.8
+     - 14.8%
+   * - ``quad-relayout-3``
+     - 77, 11.34 x 9.72
+     - 4,962.1
+     - 62.67%
+     - +3.0, +3.5
+     - 7.5%
+
+The count now takes the largest of these areas: floor((7,966.0 - 2,809.0 - 4,999.1 - 5) / 1.983) = 77,
+which the 11.34 x 9.72 um grid holds exactly. ``quad-relayout-4`` is ``quad-relayout-3`` with the tie
+nets renamed, and gives the same figures.
+
+The first sign-off reads of that layout stopped in structure, crossings and equiv: each tie net had the
+name of its tie cell (``spare_g00_tie0``), and sign-off's netlist reader refused the cell ("a signal with
+the same name was already created"). The nets are now ``spare_gNN_low0`` and ``low1``.
+
+Whole sign-off of ``quad-relayout-4`` (``quad-signoff-7``, ``make signoff-quad SIGNOFF_JOBS=8``, 25 min)::
+
+  SIGNOFF PASS mic_quad: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  figures: setup_slack_ns=0.005064 hold_slack_ns=0.0022 power_mw=60.316 ir_drop_pct=0.738
+           cell_area_um2=5114.8 placed_cells=35292 drc_violations=0 router_violations=0
+
+Structure, equiv and rtl pass with the spares in the netlist; structure lists no spare, since nothing
+reads their open outputs and their inputs are on tie cells. Crossings and clocks see no spare flop, since
+their clocks are tied low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (``release-1``)
+     - ``quad-relayout-4``
+   * - Cells, cell area
+     - 35,971, 5,140.5 um2
+     - 35,292, 5,114.8 um2 (1,232 spare cells, 152.7 um2)
+   * - Utilization (cells and SRAMs over the core)
+     - 62.87%
+     - 62.67%
+   * - Hold buffers
+     - 3,470, 270.4 um2 (5.26%)
+     - 1,612, 130.5 um2 (2.55%)
+   * - SLVT
+     - 8.2%
+     - 7.5% (no spare is SLVT)
+   * - Flow setup, hold (``ret_rdata`` margin)
+     - +0.04 ps, +1.4 ps
+     - +3.0 ps, +3.5 ps
+   * - Sign-off setup at SS, hold at FF
+     - +5.6 ps, +5.3 ps
+     - +5.1 ps, +2.2 ps
+   * - Power, IR drop
+     - 60.6 mW, 0.63%
+     - 60.3 mW, 0.74%
+
+Top
+---
+
+The top was first laid out without spares, on the views of ``quad-hold-3`` (``top-hold-1``): flow setup
++44.9 ps, hold +3.6 ps, no router marker, 1,007 hold buffers of 82.1 um2 (0.89% of the cell area, against
+1.42% in release 1.0), and the H-tree's taps within 2.2 ps at global route. The tap balance stepped the
+west pair up twice (10.6 ps, then 6.0 ps apart) and now keeps the sizes of the smallest gap.
+
+Holding the edge stations' 1,088 registers in the west column (``top-edge-1``, the optional region
+``edge_column``) crowded the spine's west end: 279 tracks of overflow at (28.5, 86.6) um and -28.9 ps at
+global route, against none and +27.9 ps without the region. The placer's choice stays, with about a third
+of those registers in the spine.
+
+With spares the top took one of two paths in its placement repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Spares
+     - Cells after placement, clock stage, global route
+     - Global route setup, hold (ps)
+     - Outcome
+   * - ``top-spares-0``
+     - 47, 27 um, on ``quad-hold-3``'s views
+     - 64,151; 59,368; 59,564
+     - +16.4, +10.0
+     - stopped at global route
+   * - ``top-relayout-1``
+     - 47, 27 um
+     - 61,659; 62,830; 62,979
+     - +27.3, +0.9
+     - detailed route 43 min (45,363 violations in the first pass against 21,421 in ``top-hold-1``),
+       -38.2 ps; the repair on the routed database stopped on 4 extraction faults
+   * - ``top-relayout-2``
+     - 47, 27 um, density 0.62
+     - 61,481; 62,845; 63,035
+     - +17.6, +0.8
+     - stopped at global route
+   * - ``top-spares-1``
+     - 45, 27 x 28 um
+     - 64,145; 59,343; 59,584
+     - +28.2, -0.0
+     - final: +37.1 ps, +6.3 ps, no router marker
+   * - ``top-spares-2``
+     - 47, 28 x 27 um
+     - 61,552; 59,871; 60,028
+     - +30.4, +0.9
+     - final: +41.5 ps, +3.9 ps, no router marker
+
+In ``top-relayout-1`` the clock stage's setup repair resized 28,573 cells (9,654 up) and added cells,
+where in ``top-spares-0`` and ``-1`` it took out about 4,800 of the placement's buffers. The spares are not its cause by
+themselves, since ``top-spares-0`` has them too; the cause inside the repair was not traced. The committed
+settings are those of ``top-spares-1``: 45 groups on a 27 x 28 um grid (89.2 um2, 720 cells). Its layout:
+59,585 cells of 9,260.8 um2, hold buffers 84.0 um2 (0.91%), SLVT 8.8% (no spare), taps 196.4 to 203.1 ps
+at SS (6.7 ps), and the spare check passing after placement, each repair and fill with all 45 groups
+free.
+
+The top's whole sign-off on that layout (``top-signoff-10``, ``signoff run signoff/cattail_mic.toml -j 8
+--record -D layout=build/exp/topT1/final``, from 14:11) was running when this record was written. A clean
+clone's build of the committed scripts gave the same final DEF, byte for byte (``ci-lanes-6``), so the
+layout that sign-off reads is the one that ``make`` builds.
+
+Checks on the final layouts
+---------------------------
+
+::
+
+  spare-checks   PASS: 0 of the spare checks failed on build/mic_quad/final.def (77 of 77 groups free)
+                 PASS: 0 of the spare checks failed on build/cattail_mic/final.def (45 of 45 groups free)
+  digest-check   PASS  mic_quad: components 292377, sha256 e54a1a9f...
+                 PASS  cattail_mic: components 1474798, sha256 92fef65e...
+  scan-check     PASS mic_quad chains 4 flops 6476 spare_flops 154 longest 1619
+                 PASS cattail_mic chains 19 flops 36946 spare_flops 706 longest 4522
+  reset-x-check  PASS cattail_mic
+  own-slvt       mic_quad 7.5%, cattail_mic 8.8%; spares 0 SLVT of 1232 and of 720
+  own-hold       mic_quad 2.55% (130.5 um2), cattail_mic 0.91% (84.0 um2); spares on their own line
+  own-quad-layout  utilization 0.627 within 0.5 to 0.63; spares 1.21% of the core
+  own-top-layout PASS
+
+``make port-groups`` on the flow's extraction of both final layouts: every group has positive slack on both
+sides except the quadrant's ``scan_out`` in the shift mode at FF, -3.09 ps of hold at ``scan_out[0]``
+(from ``g_bank[7].u_bank.bank_tag[11]``). The quadrant's sign-off, on its own extraction, reads +2.2 ps of
+hold at FF for every path of both modes, and it is the judge; the difference was not looked into. The
+quadrant's ``ret_`` inputs now have +10.8 ps of setup at SS in the flow's timing, where release 1.0 had
++0.09 ps.
+
+Not run here: the own checks that read the top's sign-off run (flat timing, clock, IR, taps, reset paths),
+the hand-off views and the release run.
