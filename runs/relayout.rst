@@ -154,9 +154,16 @@ at SS (6.7 ps), and the spare check passing after placement, each repair and fil
 free.
 
 The top's whole sign-off on that layout (``top-signoff-10``, ``signoff run signoff/cattail_mic.toml -j 8
---record -D layout=build/exp/topT1/final``, from 14:11) was running when this record was written. A clean
-clone's build of the committed scripts gave the same final DEF, byte for byte (``ci-lanes-6``), so the
-layout that sign-off reads is the one that ``make`` builds.
+--record -D layout=build/exp/topT1/final``, from 14:11) had passed 18 checks and failed none when this
+record was written: lock, design, size, structure, bench, coverage, equiv, rtl, gatesim, mutants, lvs,
+crossings, placement, drc, parasitics, electrical, slack (48 of 48 items) and corners. Its worst slacks::
+
+  func  SS setup +44.2 ps   hold +22.7 ps      shift SS setup +233.9 ps  hold +22.7 ps
+  func  TT setup +162.1 ps  hold +14.0 ps      shift TT setup +398.7 ps  hold +14.0 ps
+  func  FF setup +208.1 ps  hold  +7.2 ps      shift FF setup +487.7 ps  hold  +7.2 ps
+
+A clean clone's build of the committed scripts gave the same final DEF, byte for byte (``ci-lanes-6``),
+so the layout that sign-off reads is the one that ``make`` builds.
 
 Checks on the final layouts
 ---------------------------
@@ -182,5 +189,21 @@ hold at FF for every path of both modes, and it is the judge; the difference was
 quadrant's ``ret_`` inputs now have +10.8 ps of setup at SS in the flow's timing, where release 1.0 had
 +0.09 ps.
 
-Not run here: the own checks that read the top's sign-off run (flat timing, clock, IR, taps, reset paths),
-the hand-off views and the release run.
+The own checks that read the sign-off runs (``quad-signoff-7`` and ``top-signoff-10``'s netlists and
+parasitics)::
+
+  own-timing       FAIL hold func FF: WNS -6.2 ps, TNS -28.0 ps; hold shift FF the same
+                   setup +23.7 ps at SS, hold +9.7 ps at SS, over 200,789 cells flat
+  own-clock        PASS array_clk at SS: 34,989 registers, insertion 490.5 ps, skew 85.5 ps (FF 311.8, 53.7)
+  own-taps         spread 8.2 ps (198.4 to 206.7 ps at SS) on sign-off's extraction
+  own-reset-paths  PASS each raw reset reaches the other domain only at a synchronizer's first stage
+
+Flat timing misses hold at FF on 10 ends: nine ``g_edge[N].u_edge.quad_wdata`` registers (-5.0 ps at worst),
+which take ``slot_wdata`` from the pins, and ``u_dma.u_engine.aw_next_q[0]/SI`` (-6.2 ps). The top's own
+sign-off times them with +7.2 ps or more. The flow holds the slot inputs 15 ps beyond the specification's
+budget to cover the difference between flat and top-only timing, a margin set from release 1.0's layout,
+which this layout needs more of. The fix, a larger margin and a new layout of the top or a scripted ECO on
+the routed top, was not made in this session.
+
+Not run here: own-ir (the top's IR check had not ended), the bad-input targets of the own checks that read
+sign-off runs, the hand-off views and the release run.

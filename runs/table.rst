@@ -1109,12 +1109,12 @@ on the SRAM's typical-only model are estimates.
      - `relayout.rst`_
    * - top-signoff-10
      - cattail_mic
-     - whole sign-off on top-spares-1; running at this commit
-     - not answered
-     - not answered
-     - not answered
+     - whole sign-off on top-spares-1; 18 checks passed and none failed at this commit, the rest running
+     - +44.2
      - 0
-     - not answered
+     - +7.2
+     - 0
+     - 0 (sign-off drc)
      - 9261
      - `relayout.rst`_
    * - ci-lanes-6
