@@ -198,12 +198,22 @@ parasitics)::
   own-taps         spread 8.2 ps (198.4 to 206.7 ps at SS) on sign-off's extraction
   own-reset-paths  PASS each raw reset reaches the other domain only at a synchronizer's first stage
 
-Flat timing misses hold at FF on 10 ends: nine ``g_edge[N].u_edge.quad_wdata`` registers (-5.0 ps at worst),
-which take ``slot_wdata`` from the pins, and ``u_dma.u_engine.aw_next_q[0]/SI`` (-6.2 ps). The top's own
-sign-off times them with +7.2 ps or more. The flow holds the slot inputs 15 ps beyond the specification's
-budget to cover the difference between flat and top-only timing, a margin set from release 1.0's layout,
-which this layout needs more of. The fix, a larger margin and a new layout of the top or a scripted ECO on
-the routed top, was not made in this session.
+Flat timing misses hold at FF on 10 ends, all behind input pins: nine ``g_edge[N].u_edge.quad_wdata``
+registers (-5.0 ps at worst), which take ``slot_wdata``, and ``u_dma.u_engine.aw_next_q[0]/SI`` (-6.2 ps),
+the first flop of chain 17 behind ``scan_in[17]``. The top's own sign-off times them with +7.2 ps or more.
+Flat timing counts the input budgets from a quadrant register near the mean of all levels
+(``u_quad3/...step[0][6]``, clocked at 237.8 ps at FF), while the spine's west registers that capture these
+pins are clocked at 302.0 to 303.0 ps, behind the four delay buffers that balance the spine to the
+quadrants at SS::
+
+  scan_in[17] (in)          238.85   input external delay from the quadrant register
+  hold30220/Y (HB2xp67)     312.68
+  aw_next_q[0]/CLK          303.03   + 8.00 uncertainty + 7.88 hold = 318.91 required
+                            -6.20    slack (VIOLATED)
+
+The flow holds the slot inputs 15 ps beyond the specification's budget to cover this difference, a margin
+set from release 1.0's layout, and gives ``scan_in`` none. The fix, a larger slot margin and one on
+``scan_in``, and a new layout of the top or a scripted ECO on the routed top, was not made in this session.
 
 Not run here: own-ir (the top's IR check had not ended), the bad-input targets of the own checks that read
 sign-off runs, the hand-off views and the release run.
