@@ -215,5 +215,10 @@ The flow holds the slot inputs 15 ps beyond the specification's budget to cover 
 set from release 1.0's layout, and gives ``scan_in`` none. The fix, a larger slot margin and one on
 ``scan_in``, and a new layout of the top or a scripted ECO on the routed top, was not made in this session.
 
+A trial in a scratch clone (``top-margin-1``, not committed) raised the slot hold margin to 25 ps and gave
+``scan_in`` a margin of 20 ps: the flow's final timing read +48.2 ps setup and +6.7 ps hold, and flat timing
+at FF on the flow's own extraction read +3.5 ps of hold, against -2.9 ps for ``top-spares-1`` on the same
+extraction (-6.2 ps on sign-off's). That leaves little in hand, so the next layout should take more.
+
 Not run here: own-ir (the top's IR check had not ended), the bad-input targets of the own checks that read
 sign-off runs, the hand-off views and the release run.

@@ -1127,6 +1127,16 @@ on the SRAM's typical-only model are estimates.
      -
      -
      - `ci.rst <../doc/ci.rst>`_
+   * - top-margin-1
+     - cattail_mic
+     - final in a scratch clone; slot hold margin 25 ps, scan_in 20 ps; flat hold at FF +3.5 ps on the flow's extraction; not committed
+     - +48.2
+     - 0
+     - +6.7
+     - 0
+     - 0 (router)
+     - not read
+     - `relayout.rst`_
 
 .. _cattail_mic_first_trial.rst: cattail_mic_first_trial.rst
 .. _cattail_mic_regions.rst: cattail_mic_regions.rst
