@@ -154,9 +154,11 @@ at SS (6.7 ps), and the spare check passing after placement, each repair and fil
 free.
 
 The top's whole sign-off on that layout (``top-signoff-10``, ``signoff run signoff/cattail_mic.toml -j 8
---record -D layout=build/exp/topT1/final``, from 14:11) had passed 18 checks and failed none when this
+--record -D layout=build/exp/topT1/final``, from 14:11) had passed 19 checks and failed none when this
 record was written: lock, design, size, structure, bench, coverage, equiv, rtl, gatesim, mutants, lvs,
-crossings, placement, drc, parasitics, electrical, slack (48 of 48 items) and corners. Its worst slacks::
+crossings, placement, drc, parasitics, electrical, slack (48 of 48 items), corners and grid. Macros,
+routing, power, ir, clocks, sdc, constrained, exceptions, levels and goals had not answered. Its worst
+slacks::
 
   func  SS setup +44.2 ps   hold +22.7 ps      shift SS setup +233.9 ps  hold +22.7 ps
   func  TT setup +162.1 ps  hold +14.0 ps      shift TT setup +398.7 ps  hold +14.0 ps
