@@ -154,10 +154,13 @@ at SS (6.7 ps), and the spare check passing after placement, each repair and fil
 free.
 
 The top's whole sign-off on that layout (``top-signoff-10``, ``signoff run signoff/cattail_mic.toml -j 8
---record -D layout=build/exp/topT1/final``, from 14:11) had passed 19 checks and failed none when this
-record was written: lock, design, size, structure, bench, coverage, equiv, rtl, gatesim, mutants, lvs,
-crossings, placement, drc, parasitics, electrical, slack (48 of 48 items), corners and grid. Macros,
-routing, power, ir, clocks, sdc, constrained, exceptions, levels and goals had not answered. Its worst
+--record -D layout=build/exp/topT1/final``, 14:11 to 16:42, 2 h 31 min beside CI and the own checks)::
+
+  SIGNOFF PASS cattail_mic: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  figures: setup_slack_ns=0.044201 hold_slack_ns=0.007202 power_mw=271.39 ir_drop_pct=1.365
+           placed_cells=59585 cell_area_um2=9260.8 drc_violations=0 router_violations=0
+
+The drc check ran the deck on 176 of the die's 880 windows. Its worst
 slacks::
 
   func  SS setup +44.2 ps   hold +22.7 ps      shift SS setup +233.9 ps  hold +22.7 ps
@@ -222,5 +225,5 @@ A trial in a scratch clone (``top-margin-1``, not committed) raised the slot hol
 at FF on the flow's own extraction read +3.5 ps of hold, against -2.9 ps for ``top-spares-1`` on the same
 extraction (-6.2 ps on sign-off's). That leaves little in hand, so the next layout should take more.
 
-Not run here: own-ir (the top's IR check had not ended), the bad-input targets of the own checks that read
-sign-off runs, the hand-off views and the release run.
+``own-ir`` on both runs passes: 2.10% at most for a copy's cells over both levels (VSS at ``u_quad2``),
+and the spares' worst drop 0.37% (``spare_g65_flop0`` in the quadrant, VDD). Not run here: the hand-off views and the release run.

@@ -1109,7 +1109,7 @@ on the SRAM's typical-only model are estimates.
      - `relayout.rst`_
    * - top-signoff-10
      - cattail_mic
-     - whole sign-off on top-spares-1; 19 checks passed and none failed at this commit, the rest running
+     - whole sign-off on top-spares-1: SIGNOFF PASS, 29 checks
      - +44.2
      - 0
      - +7.2
