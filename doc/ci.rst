@@ -113,6 +113,10 @@ releases 1.0 and 1.1 (ten lanes, and thirteen in ``ci-lanes-4`` and
      - 92a466b
      - 22 min 3 s; ``ci-checks`` failed
      - the top's whole sign-off run (``-j 8``), at a lower priority
+   * - ``ci-lanes-7``
+     - 4883be1
+     - 17 min 14 s, all ten lanes pass
+     - nothing
 
 In ``ci-lanes-6``, the first run of release 2.0's ten lanes, nine passed:
 ``ci-bench`` 291 s, ``ci-quad-flow`` 365 s, ``ci-top-place`` 213 s,
@@ -123,7 +127,12 @@ since ``mk/spares.mk`` named a folder of ``mk/top.mk`` before that file was
 read. With that fixed (9e85b86), the lane's steps passed in the same clone:
 ``make spare-checks`` (85 s) found both rebuilt layouts equal to their
 committed digests, and the spare and digest checks failed on their broken
-copies as they must. Release 2.0's CI has not yet been timed alone.
+copies as they must. In ``ci-lanes-7``, alone on the machine with an empty
+``HOME``, every lane passed: ``ci-quad-flow`` 212 s, ``ci-bench`` 248 s,
+``ci-top-place`` 209 s, ``ci-quad-early`` 317 s, ``ci-mutants`` 642 s,
+``ci-quad-checks`` 20 s, ``ci-top-route`` 384 s, ``ci-eqcheck-top`` 13 s,
+``ci-checks`` 124 s and ``ci-top-early`` 469 s. The critical path is
+``ci-quad-flow``, ``ci-quad-early`` and ``ci-top-early``.
 
 The same steps ran up to two thirds slower beside other runs (the quadrant's
 flow lane took 132, 208 and 222 s in the first three), and the cause was not

@@ -1137,6 +1137,16 @@ on the SRAM's typical-only model are estimates.
      - 0 (router)
      - not read
      - `relayout.rst`_
+   * - ci-lanes-7
+     - both
+     - bash .ci/run on a clean clone of 4883be1 with an empty HOME, alone: 10 of 10 lanes pass in 17 min 14 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - `ci.rst <../doc/ci.rst>`_
 
 .. _cattail_mic_first_trial.rst: cattail_mic_first_trial.rst
 .. _cattail_mic_regions.rst: cattail_mic_regions.rst
