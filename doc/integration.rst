@@ -203,7 +203,8 @@ The AHB-Lite subordinate holds the configuration on ``fabric_clk``, timed
 like AXI4. Only word transfers at word-aligned addresses are served, and
 other sizes end with ERROR. Every served transfer is carried to the array
 clock and back, so it inserts several wait states, and the host should not
-expect zero-wait configuration writes. While the array domain is in reset,
+expect zero-wait configuration writes. While either domain is in reset, and
+until the first legal edge after a release (*Cattail-MIC interface*, Resets),
 transfers end with ERROR and change nothing.
 
 The bank map must only be written while the array is idle, because its
