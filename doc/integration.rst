@@ -180,7 +180,7 @@ behaviour is in *Cattail-MIC interface, AXI4 subordinate*.
   acceptance. Responses return in the same order, and IDs are returned
   unchanged, so issuing several IDs gains nothing.
 * Write data offered before its address waits: ``axi_wready`` is high only
-  for beats of a burst whose address has been accepted.
+  for beats of a burst whose address was accepted at an earlier edge.
 * Only whole words are written. A beat lane with some but not all of its four
   strobes set is not written, and the burst ends with SLVERR. Narrow writes
   of bytes or halfwords therefore always fail.
@@ -188,6 +188,9 @@ behaviour is in *Cattail-MIC interface, AXI4 subordinate*.
   read offered after a write's response sees the new data.
 * An offered R beat or B response holds its payload until it is accepted,
   also across an array reset.
+* A read result that the port has not delivered holds its bank, so writes to
+  that bank wait for it: the manager must take R beats without waiting for a
+  write response.
 * A DMA word is performed only in a bank-cycle that the schedule leaves idle.
   A schedule that uses every bank in every cycle stalls the DMA, and the
   engine's throughput is set by the idle bank-cycles.
@@ -208,7 +211,9 @@ until the first legal edge after a release (*Cattail-MIC interface*, Resets),
 transfers end with ERROR and change nothing.
 
 The bank map must only be written while the array is idle, because its
-change is not ordered with accesses in flight. A write to a stream's
+change is not ordered with accesses in flight. Idle means that no slot fires
+from 14 ``array_clk`` cycles before the write's address phase until its data
+phase ends, and that no DMA burst is outstanding. A write to a stream's
 ``CTRL`` restarts that stream, and fires around the write use the old or new
 value as *Cattail-MIC interface, Where requests meet* describes.
 

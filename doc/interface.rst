@@ -35,7 +35,9 @@ Clocks and resets
        synchronously inside the block.
 
 Both clocks must run while either reset is asserted. In scan shift both
-clocks run at 250 MHz.
+clocks run at 250 MHz. Function holds at any phase and ratio of the two
+clocks, each at or below its rated frequency; the rates and the edge counts
+after a reset are given for the rated periods.
 
 Slot interface
 --------------
@@ -102,6 +104,9 @@ as it stands and then advances the stream in the same cycle:
   increments and ``ADDR`` becomes ``ADDR + STEPn`` modulo 32 KB.
 * When all four levels wrap, the nest restarts: every index is 0 and
   ``ADDR = BASE``.
+
+Indices are 13 bits wide, so an index above a newly written ``LASTn`` counts
+on through 8191 and 0 before its level wraps.
 
 ``STEPn`` is the step that the compiler precomputes from the strides of the
 nest: ``STEPn = stride[n] - (LAST0 * stride[0] + ... + LAST(n-1) *
@@ -186,8 +191,8 @@ Bursts of every type are served: FIXED, INCR (up to 256 beats) and WRAP (2,
   strobe set is left alone. A lane with some but not all strobes set is not
   written, and the burst's response is SLVERR. A burst whose ``axi_wlast``
   does not fall on its last beat also gets SLVERR. ``axi_wready`` is high
-  only for beats of a burst whose address has been accepted, so write data
-  offered ahead of its address waits. ``axi_bvalid`` rises only when every
+  only for beats of a burst whose address was accepted at an earlier edge, so
+  write data offered ahead of its address waits. ``axi_bvalid`` rises only when every
   written word of the burst is in its SRAM.
 * Reads. The words of a beat that hold an active byte lane (by size and
   address) are read; the other words of the beat read as zero. ``axi_rresp``
@@ -245,10 +250,13 @@ Reads. The first beat of a burst is offered once its four words are back
 from the banks and have crossed. The next beat of the same quadrant follows
 four ``array_clk`` cycles (2.9 ns) behind it, so ``axi_rvalid`` can fall for
 up to two ``fabric_clk`` cycles after the first beat, or after the second
-when the burst starts on the upper half of a pair. From then on the engine
+when the burst starts on the upper half of a pair. Where slots use the banks
+in every other cycle, it can fall for three cycles in all, still before the
+third beat. From then on the engine
 returns beats faster than the port takes them and the read FIFO stays ahead,
 so each later beat follows in the next cycle while ``axi_rready`` is high.
-Up to four read bursts are accepted at a time, and the engine takes the next
+Up to four read bursts are accepted at a time, besides one whose last beat
+is offered on R, and the engine takes the next
 read burst as soon as the last beat of the one before has entered its intake,
 so a series of bursts of 8 beats or more keeps the rate of a single burst.
 Shorter bursts are bound by the time from address to last beat, 22 to 28 ns,
@@ -283,9 +291,9 @@ and both clocks at their specified periods.
      - 15.5 bytes per ns
      - 15.5 bytes per ns
      - Writes: no ``axi_wready`` low after the first beat while
-       ``axi_wvalid`` is high. Reads: at most two cycles in all with
-       ``axi_rvalid`` low and ``axi_rready`` high, and none after the third
-       beat.
+       ``axi_wvalid`` is high. Reads: at most two cycles in all (three
+       where slots use the banks in every other cycle) with ``axi_rvalid``
+       low and ``axi_rready`` high, and none after the third beat.
    * - A series of 16-beat bursts in one direction
      - ``16 N / (N + 14)`` for ``N``-beat bursts, 8.53 for ``N = 16``
      - 15.0 bytes per ns
@@ -381,7 +389,7 @@ Stream registers, as offsets from the stream's base:
      - ``CTRL``
      - RW
      - [0] ``STORE`` (1 store, 0 load), [2:1] ``SIZE`` (0 byte, 1 halfword,
-       2 word; 3 reads as a word), [3] ``SIGNED``. A write restarts the
+       2 word; 3 loads a word and reads back as 3), [3] ``SIGNED``. A write restarts the
        stream.
    * - ``0x04``
      - ``BASE``
@@ -399,6 +407,8 @@ Stream registers, as offsets from the stream's base:
      - ``ADDR``
      - RO
      - [14:0] the address that the next fire uses
+
+Bits outside the listed fields read as zero and ignore writes.
 
 Every register is zero after an array reset, so a stream then loads byte 0 on
 each fire. Writing ``CTRL`` sets ``ADDR = BASE`` and every index to 0. A
@@ -500,7 +510,10 @@ Where requests meet
    * - A slot access and a DMA word on one bank
      - The slot access is performed; the DMA word waits in the bank for a
        cycle that no slot request uses. Between a DMA access and schedule
-       accesses to one word the order is free.
+       accesses to one word the order is free, except that a DMA read
+       returns a slot store fired 12 or more ``array_clk`` cycles before its
+       address is offered, and slot loads fired after a write's response see
+       its words.
    * - A DMA read and a DMA write in flight to one word
      - The order is free: the read returns the old or the new word, unless
        the write's response was received before the read's address was
@@ -510,8 +523,14 @@ Where requests meet
        use the old value; fires sampled after the edge that ends its data
        phase use the new value. Fires in between use either, the same for
        every field of the register.
+   * - A read of ``ADDR`` while its stream fires
+     - Returns the address at one edge between the read's address phase and
+       the end of its data phase.
    * - A bank map write while accesses are in flight
      - The order is free; the map is changed only while the array is idle.
+       Idle means that no slot fires from 14 ``array_clk`` cycles before the
+       write's address phase until its data phase ends, and that no DMA
+       burst is outstanding.
    * - A conflict in the cycles around a write to ``CONFLICT`` (release
        1.1)
      - A conflict fired at edge ``S - 1`` keeps its bit and keeps the stamp
@@ -554,7 +573,9 @@ transfer while the logic behind it is in reset.
      - Streams, configuration registers, the bank map and the conflict log are
        cleared. From release 1.1 ``CYCLE`` restarts (cycle 0 ends at edge 5)
        and the stamp is cleared and armed, so a conflict in the first fire
-       cycle that is taken is stamped as cycle 0. Loads in flight are dropped (no ``slot_rvalid``). Stores
+       cycle that is taken is stamped as cycle 0. Loads due at the first three ``array_clk`` edges after the assertion
+       still return with their data; later loads are dropped (no
+       ``slot_rvalid``). Stores
        fired in the last 8 cycles before the assertion may or may not be
        written. SRAM contents are otherwise kept. The DMA engine and every
        DMA word held in a bank are cleared. An AHB transfer under way ends
