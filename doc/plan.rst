@@ -739,7 +739,11 @@ between the pairs (about 228 um), west and east to the two pair centres
 buffered alike, and the four tap arrivals must agree within 15 ps. The
 spine's own registers, the edge stations included, hang off the pair taps
 and are balanced to the quadrants' inner insertion, so every register of the
-block sees about the same latency.
+block sees about the same latency. That insertion is measured from the
+quadrant's clk pin with the pin driven by a tap's BUFx8, as the H-tree drives
+it, not by the BUFx2 that the quadrant's SDC gives every input. The spine's
+trees have a buffer at least every 40 um, so that their delay, like the
+quadrants', is mostly in cells and follows the corners as theirs does.
 
 Over all registers of all levels, insertion must stay at or under 645 ps and
 skew at or under 120 ps. Sign-off's own figures count one level at a time, so
