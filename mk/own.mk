@@ -222,6 +222,23 @@ own-taps:
 	  || { tail -20 $(OWN_OUT)/taps/taps.log; exit 1; }
 	cat $(OWN_OUT)/taps/taps.rpt
 
+# Array-clock arrivals that the slot budgets count from, at each corner (Cattail-MIC integration notes, Slot timing)
+ARRIVAL_CORNERS := SS TT FF
+arrival_libs_SS = $(KIT_LIBS_SS) $(QUAD_VIEWS)/mic_quad.lib
+arrival_libs_TT = $(KIT_LIBS_TT) $(QUAD_VIEWS)/mic_quad_tt.lib
+arrival_libs_FF = $(KIT_LIBS_FF) $(QUAD_VIEWS)/mic_quad_ff.lib
+
+.PHONY: slot-arrivals
+slot-arrivals: PNR_THREADS := $(OWN_THREADS)
+slot-arrivals:
+	mkdir -p $(OWN_OUT)/arrivals
+	$(foreach corner,$(ARRIVAL_CORNERS),FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_LIBS_FAST= FLOW_HOOKS= \
+	  FLOW_OUT=$(OWN_OUT)/arrivals FLOW_LEFS="$(TOP_LEFS)" FLOW_LIBS="$(arrival_libs_$(corner))" FLOW_SDC=$(TOP_FUNC_SDC) \
+	  OWN_DB=$(OWN_TOP_DB) OWN_SPEF=$(call own_spef,$(OWN_TOP_RUN),$(corner)) OWN_CORNER=$(corner) \
+	  OWN_REPORT=$(OWN_OUT)/arrivals/$(corner).rpt $(PNR_RUN) $(OWN_OUT)/arrivals/$(corner).log flow/signoff/arrivals.tcl \
+	  > /dev/null || { tail -20 $(OWN_OUT)/arrivals/$(corner).log; exit 1; };)
+	cat $(foreach corner,$(ARRIVAL_CORNERS),$(OWN_OUT)/arrivals/$(corner).rpt)
+
 # Paths from each raw reset into the other clock domain's registers, on the top's final netlist
 own_reset_paths = mkdir -p $(dir $(4)) && OWN_LIBS="$(KIT_LIBS_SS) $(QUAD_VIEWS)/mic_quad.lib" OWN_NETLISTS="$(1)" \
   OWN_TOP=$(2) OWN_REPORT=$(4) $(PNR_RUN) $(3) flow/signoff/reset_paths.tcl > /dev/null || { tail -20 $(3); exit 1; }

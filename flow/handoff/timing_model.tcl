@@ -31,6 +31,7 @@ proc read_parasitics {} {
 # The SDC picks its reference registers from the extracted arrivals, and the loads that it sets count only once
 # the parasitics are read again after it.
 read_parasitics
+set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $corner]
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]

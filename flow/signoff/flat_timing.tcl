@@ -54,6 +54,8 @@ proc ::set_max_transition {args} {
   uplevel 1 [list ::flat_set_max_transition {*}$args]
 }
 
+# The SDC's slot budgets follow the corner's role, which sign-off gives it in the same variable
+set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $::env(OWN_CORNER)]
 set ::clock_tree_built 1
 foreach sdc $::env(OWN_SDC) {
   read_sdc $sdc

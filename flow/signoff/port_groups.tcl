@@ -20,6 +20,8 @@ set quads [expr {[info exists ::env(OWN_QUADS)] ? $::env(OWN_QUADS) : {}}]
 set check $::env(OWN_CHECK)
 set path_delay [dict get {setup max hold min} $check]
 
+# The SDC's slot budgets follow the corner's role, which sign-off gives it in the same variable
+set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $::env(OWN_CORNER)]
 set ::clock_tree_built 1
 if {$flat} {
   foreach lib $::env(FLOW_LIBS) {
