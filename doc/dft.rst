@@ -77,18 +77,19 @@ Chains
        ``scan_out[4q+i]``
    * - top 16 and 17
      - ``array_clk``
-     - 4,437
+     - 4,521 and 4,522
      - spine
    * - top 18
      - ``fabric_clk``
-     - 1,999
+     - 1,994
      - spine
 
-No chain has an inverter on its path, and every chain has an odd length, so
-every chain inverts. The quadrant holds 6,476 scan flops and the top 36,777
+No chain has an inverter on its path, so the chains of odd length (0 to 16)
+invert and chains 17 and 18 do not. The quadrant holds 6,476 scan flops and the top 36,941
 over all levels, each in exactly one chain. The top's 82 synchronizer flops
-are not scan flops and stay out of the chains, and neither are the spare
-flops, two a spare group.
+and the five AXI4 handshake flops that the fabric reset clears
+asynchronously have no scan twin and stay out of the chains, and neither are
+the spare flops, two a spare group.
 
 Runs
 ~~~~
@@ -137,6 +138,12 @@ with spare groups.
        ``mic_quad/final.odb`` of 77 groups
      - pass, 19 chains, longest 4,438, 710 spare flops left out
      - 26
+   * - top
+     - ``cattail_mic/final.odb`` of run ``slot-window-6``, with
+       ``mic_quad/final.odb``
+     - pass, 19 chains of 36,941 flops, longest 4,522, 706 spare flops left
+       out
+     - 14
 
 The longest chain takes 4,437 edges to fill and 4,565 bits go through each
 chain, so the top's run shifts 9,002 edges. The routed top has not been

@@ -125,43 +125,65 @@ insertion, within the tolerance below, at every corner.
      - Tolerance (ps)
      - Target of the specification (ps)
    * - SS, 0.63 V, 100 C
-     - 420.5
+     - 398.4
      - 50
      - 450
    * - TT
-     - 322.3
+     - 306.5
      - 40
      - 365
    * - FF
-     - 266.1
+     - 254.0
      - 35
      - 300
 
-The arrivals are the mean clock arrival at the block's 1,088 slot port
-registers in sign-off's clocks check of run ``release-1`` (release 1.0's
-layouts), with extracted wires. The chip's tree is balanced to these figures,
-not to the targets that *Cattail-MIC specification, Clocks* derived before
-the tree was built. The port registers lie within 31.2 ps of the mean at SS,
-22.7 ps at TT and 18.5 ps at FF (limit 35.7 ps).
+The arrivals are the mean clock arrival, midway between early and late, over
+the top's own 9,089 array-clock registers, from which the block's SDC counts
+the slot budgets (``at_mean_arrival``), with sign-off's extracted wires of run
+``top-signoff-11`` (``make slot-arrivals``). The register that the SDC takes
+for that mean is clocked within 3.5 ps of it at every corner. The edge
+stations' 1,088 slot port registers lie at a mean of 406.5 ps at SS, 313.5 ps
+at TT and 260.4 ps at FF. The chip's tree is balanced to the table, not to the
+targets that *Cattail-MIC specification, Clocks* derived before the tree was
+built.
 
-Over all 34,822 array-clock registers of both levels, flat timing on the same
-layouts (``own-clock``) gives 412.6 to 475.9 ps after the pin at SS and 259.6
-to 303.1 ps at FF. The latest of them lie 5.4 ps (SS) and 2.0 ps (FF)
-beyond the mean plus the tolerance. Only the port registers face the array's
-flops, so those registers do not narrow the window. The spine's registers were balanced to a
-mean of 475.2 ps at SS against the quadrants' 483.8 ps (estimates of the top's
-clock stage, ``build/cattail_mic/balance.rpt``).
+Over all 34,989 array-clock registers of both levels, flat timing on the same
+layouts (``own-clock``) gives 401.7 to 444.6 ps after the pin at SS and 256.3
+to 283.8 ps at FF, a skew of 43.0 and 27.5 ps.
 
-On the block's side, the slot budgets count from the mean clock arrival at
-its registers (``at_mean_arrival`` in the block's SDC), not from the pin. The
-edge stations, which hold the slot registers E1 and E10 beside the pins, are
-clocked off the H-tree and built to match the quadrants' insertion, and
-sign-off holds every register on a port path within 35.7 ps of the mean
-(5% of the period). To
-let an array flop anywhere in the window meet setup and hold, the block's SDC
-must widen the slot budgets by the SS tolerance: inputs at 300 ps max and -50 ps
-min, outputs at 335 ps max and -50 ps min. The specification's 250 ps and
-285 ps are then met with the tolerance to spare.
+On the block's side, the slot budgets count from that mean arrival, not from
+the pin. The edge stations, which hold the slot registers E1 and E10 beside
+the pins, are clocked off the H-tree and balanced with the spine to the
+quadrants' insertion, and sign-off holds every register on a port path within
+35.7 ps of the mean (5% of the period). To let an array flop anywhere in the
+window meet setup and hold, the block's SDC widens the slot budgets by each
+corner's tolerance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Inputs, max and min (ps)
+     - Outputs, max and min (ps)
+   * - SS
+     - 300, -50
+     - 335, -50
+   * - TT
+     - 290, -40
+     - 325, -40
+   * - FF
+     - 285, -35
+     - 320, -35
+
+The top's sign-off meets these at every corner, and so does the project's
+flat timing over both levels, which counts from the register nearest the mean
+of all levels (+8.8 ps of setup at SS on the slot inputs, +5.9 ps of hold at
+FF, +43.5 and +6.0 ps on the outputs). The minimum at FF is the FF tolerance,
+not the 50 ps of SS: a slot input needs about 117 ps of delay at FF to meet
+-50 ps, and its hold cells take 2.3 to 3 times that at SS, more than the input
+has before it misses setup at 300 ps (``runs/slot_window.rst``). An array
+flop clocked up to 50 ps early at FF is therefore outside what the block is
+timed for.
 
 Slot ports have no backpressure. The array samples a load at the edge 10
 cycles after the edge that sampled its fire, for every slot and bank, and
@@ -316,7 +338,8 @@ Test
 ``scan_en`` selects shift in every scan flop and opens every clock gate.
 Shift runs at 250 MHz on both clocks, through 19 chains numbered as in
 *Cattail-MIC interface, Scan*. In functional mode the chip holds ``scan_en``
-low. SRAMs and synchronizer flops are not in any chain.
+low. SRAMs, synchronizer flops and the five AXI4 handshake flops that the
+fabric reset clears asynchronously are not in any chain.
 
 Views
 -----

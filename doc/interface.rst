@@ -787,6 +787,8 @@ Scan
 ``scan_en`` selects shift in every scan flop and opens every clock gate. The
 block has 19 chains: ``scan_in[4q+i]`` to ``scan_out[4q+i]`` is chain ``i``
 of quadrant ``q``; chains 16 and 17 hold the spine's array-clock registers and
-chain 18 its fabric-clock registers. Synchronizer flops and SRAMs are not in
-any chain. In functional mode ``scan_en`` is low and the scan outputs are
+chain 18 its fabric-clock registers. Synchronizer flops, the five AXI4
+handshake flops that the fabric reset clears asynchronously (``axi_awready``,
+``axi_wready``, ``axi_bvalid``, ``axi_arready``, ``axi_rvalid``) and SRAMs
+are not in any chain. In functional mode ``scan_en`` is low and the scan outputs are
 not used.

@@ -24,20 +24,20 @@ cattail_mic,bench_dma_write_bytes_per_ns_shared0_idle,10.291
 cattail_mic,bench_dma_write_bytes_per_ns_shared4_half_busy,13.213
 cattail_mic,bench_dma_write_bytes_per_ns_shared4_idle,13.563
 cattail_mic,bench_load_latency_cycles,10
-cattail_mic,cell_area_um2,9260.82
+cattail_mic,cell_area_um2,9510.04
 cattail_mic,core_area_um2,86147.3
 cattail_mic,die_area_um2,87525.4
 cattail_mic,excepted_endpoints,1838
 cattail_mic,exceptions,16
-cattail_mic,hold_slack_ns,0.007202
+cattail_mic,hold_slack_ns,0.006794
 cattail_mic,load_latency_spread,0
 cattail_mic,max_delays_ns,0.714
 cattail_mic,period_ns,0.714
-cattail_mic,power_mw,271.391
-cattail_mic,setup_slack_ns,0.044201
-cattail_mic,synth_cells,39746
+cattail_mic,power_mw,271.519
+cattail_mic,setup_slack_ns,0.006288
+cattail_mic,synth_cells,41129
 cattail_mic,timed_endpoints,54412
-cattail_mic,wire_length_um,1.18344e+06
+cattail_mic,wire_length_um,1.1969e+06
 cattail_mic_eco,bench_accesses_per_cycle,16
 cattail_mic_eco,bench_dma_bytes_per_ns,9.514
 cattail_mic_eco,bench_dma_read_bytes_per_ns_half_busy,15.876

@@ -1147,6 +1147,86 @@ on the SRAM's typical-only model are estimates.
      -
      -
      - `ci.rst <../doc/ci.rst>`_
+   * - slot-window-1
+     - cattail_mic
+     - global route; slot budgets 300/-50 and 335/-50 at every corner, slot input hold margin 35 ps
+     - -133.9
+     - -36196.5
+     - +10.0
+     - 0
+     - not run
+     - not read
+     - `slot_window.rst`_
+   * - slot-window-2
+     - cattail_mic
+     - global route; as slot-window-1 with slot input hold margin 15 ps
+     - -72.5
+     - -14982.5
+     - +9.6
+     - 0
+     - not run
+     - not read
+     - `slot_window.rst`_
+   * - slot-window-3
+     - cattail_mic
+     - global route; spine clock trees buffered every 40 um; flat -26.6 ps setup, -3.6 ps hold
+     - -70.7
+     - -13242.2
+     - +8.9
+     - 0
+     - not run
+     - not read
+     - `slot_window.rst`_
+   * - slot-window-4
+     - cattail_mic
+     - global route; budgets widened by each corner's tolerance, margins 6 ps; flat -39.4 ps setup, -8.9 ps hold; skew 96.4 ps
+     - -15.4
+     - -100.7
+     - +0.7
+     - 0
+     - not run
+     - not read
+     - `slot_window.rst`_
+   * - slot-window-5
+     - cattail_mic
+     - global route; quadrant insertion measured from a tap-driven pin (225.9 ps); flat -4.9 ps setup, +3.5 ps hold; skew 52.3 ps
+     - -12.9
+     - -15.2
+     - +10.0
+     - 0
+     - not run
+     - not read
+     - `slot_window.rst`_
+   * - slot-window-6
+     - cattail_mic
+     - final (4f41c79 to 8f3f4c8); route continued once; flat on the flow's extraction +6.0 ps setup, +3.5 ps hold
+     - +4.2
+     - 0
+     - +4.5
+     - 0
+     - 0 (router)
+     - 9510
+     - `slot_window.rst`_
+   * - quad-signoff-8
+     - mic_quad
+     - whole sign-off of the unchanged quadrant with the RTL and bench of 10a1cb8: SIGNOFF PASS, 28 checks
+     - +5.1
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 5115
+     - `slot_window.rst`_
+   * - top-signoff-11
+     - cattail_mic
+     - whole sign-off on slot-window-6: SIGNOFF PASS, 29 checks; flat over both levels +8.8 ps setup, +2.2 ps hold
+     - +6.3
+     - 0
+     - +6.8
+     - 0
+     - 0 (sign-off drc)
+     - 9510
+     - `slot_window.rst`_
 
 .. _cattail_mic_first_trial.rst: cattail_mic_first_trial.rst
 .. _cattail_mic_regions.rst: cattail_mic_regions.rst
@@ -1166,3 +1246,4 @@ on the SRAM's typical-only model are estimates.
 .. _release_1_1.rst: release_1_1.rst
 .. _hold_buffers.rst: hold_buffers.rst
 .. _relayout.rst: relayout.rst
+.. _slot_window.rst: slot_window.rst
