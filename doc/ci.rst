@@ -117,6 +117,10 @@ releases 1.0 and 1.1 (ten lanes, and thirteen in ``ci-lanes-4`` and
      - 4883be1
      - 17 min 14 s, all ten lanes pass
      - nothing
+   * - ``ci-lanes-8``
+     - 37ae7a5
+     - 28 min 36 s, all ten lanes pass
+     - nothing
 
 In ``ci-lanes-6``, the first run of release 2.0's ten lanes, nine passed:
 ``ci-bench`` 291 s, ``ci-quad-flow`` 365 s, ``ci-top-place`` 213 s,
@@ -138,3 +142,13 @@ The same steps ran up to two thirds slower beside other runs (the quadrant's
 flow lane took 132, 208 and 222 s in the first three), and the cause was not
 looked into. In ``ci-lanes-3`` the critical path was ``ci-quad-flow``,
 ``ci-quad-early`` and ``ci-top-early``.
+
+In ``ci-lanes-8``, the top laid out again with the slot budgets of each corner
+(``runs/slot_window.rst``), every lane passed and both rebuilt layouts matched
+their digests: ``ci-quad-flow`` 113 s, ``ci-bench`` 145 s, ``ci-top-place``
+121 s, ``ci-quad-early`` 206 s, ``ci-mutants`` 512 s, ``ci-quad-checks`` 10 s,
+``ci-top-early`` 289 s, ``ci-top-route`` 1,406 s, ``ci-eqcheck-top`` 12 s and
+``ci-checks`` 76 s. The top's detailed route now needs a second call, and its
+lane sets the critical path (``ci-quad-flow``, ``ci-top-place``,
+``ci-top-route``, ``ci-checks``). The run stays 1 min 24 s inside the
+30-minute aim.
