@@ -106,7 +106,7 @@ reset-x-check:
 RESET_X_BAD_OUT := $(DFT_OUT)/reset_x_bad
 reset-x-check-bad:
 	rm -rf $(RESET_X_BAD_OUT) && mkdir -p $(RESET_X_BAD_OUT)/rtl
-	sed "/if (!fabric_reset_n) begin/,/end else/{/ahb_hreadyout <= 1'b1;/d}" rtl/mic_ahb_fabric.sv \
+	sed "/if (!fabric_reset_n) begin/,/end else/{/ahb_hreadyout <= !address_phase;/d}" rtl/mic_ahb_fabric.sv \
 	  > $(RESET_X_BAD_OUT)/rtl/mic_ahb_fabric.sv
 	{ diff rtl/mic_ahb_fabric.sv $(RESET_X_BAD_OUT)/rtl/mic_ahb_fabric.sv || true; } | tee $(RESET_X_BAD_OUT)/change.diff \
 	  | grep -c '^[<>]' | grep -qx 1
