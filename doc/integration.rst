@@ -195,7 +195,10 @@ AXI4
 The AXI4 subordinate serves the tile's DMA engine on ``fabric_clk``, with
 128-bit data, 4-bit IDs and 15-bit addresses. Its ports are timed with 500 ps
 outside the block on both inputs and outputs, for a NoC router across the
-tile. The rules below are what the DMA engine's driver must respect. The full
+tile, counted like the slot budgets from the mean clock arrival at the
+block's fabric-clock registers: 232.1, 173.6 and 140.6 ps after the
+``fabric_clk`` pin at SS, TT and FF in release 2.0 (``top-signoff-11``,
+``make slot-arrivals``). The router's flops must be clocked at that arrival. The rules below are what the DMA engine's driver must respect. The full
 behaviour is in *Cattail-MIC interface, AXI4 subordinate*.
 
 * One write burst and one read burst are served at a time, each in order of
@@ -539,7 +542,83 @@ lie well inside the fabric clock's allowances. ``ahb_htrans[0]`` has no arc,
 since the subordinate decodes only ``ahb_htrans[1]`` (nonsequential and
 sequential transfers alike). The models do not give the smallest
 clock-to-output delays, so hold at the neighbour's flops is judged by the
-block's SDC (minimum output delay 0) in sign-off, not from this table.
+block's SDC in sign-off, not from this table.
+
+Release 2.0's models (``make handoff`` on the layouts of ``top-signoff-11``,
+outside a release run) give the arcs below, with the allowances taken as
+above from that run's mean arrivals (``make slot-arrivals``: 398.4, 306.5
+and 254.0 ps for ``array_clk`` and 232.1, 173.6 and 140.6 ps for
+``fabric_clk`` at SS, TT and FF) and, for ``slot_``, the widened budgets of
+*Slot timing*. Every arc lies inside its allowance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Arc
+     - SS: model, allowed (ps)
+     - TT: model, allowed (ps)
+     - FF: model, allowed (ps)
+   * - ``slot_`` inputs
+     - setup
+     - -37.4, -4.4
+     - -70.5, 97.5
+     - -68.0, 155.0
+   * - ``slot_`` inputs
+     - hold
+     - 301.9, 340.4
+     - 224.3, 258.5
+     - 194.0, 211.0
+   * - ``slot_`` outputs
+     - clock to output
+     - 647.2, 757.4
+     - 504.5, 675.5
+     - 422.6, 628.0
+   * - ``axi_`` inputs
+     - setup
+     - 187.8, 247.9
+     - 133.1, 306.4
+     - 107.7, 339.4
+   * - ``axi_`` inputs
+     - hold
+     - 171.8, 224.1
+     - 134.2, 165.6
+     - 112.5, 132.6
+   * - ``axi_`` outputs
+     - clock to output
+     - 532.3, 712.1
+     - 375.2, 653.6
+     - 289.0, 620.6
+   * - ``ahb_`` inputs
+     - setup
+     - 127.0, 247.9
+     - 94.7, 306.4
+     - 81.4, 339.4
+   * - ``ahb_`` inputs
+     - hold
+     - 138.3, 224.1
+     - 109.5, 165.6
+     - 94.2, 132.6
+   * - ``ahb_`` outputs
+     - clock to output
+     - 557.1, 712.1
+     - 431.9, 653.6
+     - 363.7, 620.6
+   * - ``scan_`` inputs, shift at 4 ns
+     - setup
+     - 490.2, 3,331.6
+     - 299.1, 3,423.5
+     - 209.8, 3,476.0
+   * - ``scan_`` inputs
+     - hold
+     - 204.9, 390.4
+     - 184.2, 298.5
+     - 171.0, 246.0
+   * - ``scan_`` outputs
+     - clock to output
+     - 1,203.4, 4,093.4
+     - 858.5, 4,001.5
+     - 672.5, 3,949.0
 
 Note the following before using the views:
 

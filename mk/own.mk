@@ -222,7 +222,7 @@ own-taps:
 	  || { tail -20 $(OWN_OUT)/taps/taps.log; exit 1; }
 	cat $(OWN_OUT)/taps/taps.rpt
 
-# Array-clock arrivals that the slot budgets count from, at each corner (Cattail-MIC integration notes, Slot timing)
+# Clock arrivals that the port budgets count from, at each corner (Cattail-MIC integration notes, Slot timing)
 ARRIVAL_CORNERS := SS TT FF
 arrival_libs_SS = $(KIT_LIBS_SS) $(QUAD_VIEWS)/mic_quad.lib
 arrival_libs_TT = $(KIT_LIBS_TT) $(QUAD_VIEWS)/mic_quad_tt.lib

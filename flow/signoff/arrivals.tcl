@@ -1,6 +1,6 @@
-# Array-clock arrivals that the slot budgets count from, on the top's final database with the parasitics of its
-# sign-off run, at one corner: the mean over the top's registers and the register that the SDC takes for it,
-# and the mean over the edge stations' slot port registers
+# Clock arrivals that the port budgets count from, on the top's final database with the parasitics of its
+# sign-off run, at one corner: the array clock's mean over the top's registers and the register that the SDC
+# takes for it, the mean over the edge stations' slot port registers, and the fabric clock's mean
 source [file join [file dirname [info script]] .. common setup.tcl]
 
 set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $::env(OWN_CORNER)]
@@ -44,5 +44,6 @@ puts $report "corner $::env(OWN_CORNER)"
 puts $report [format "mean_ps %.1f" [mean_clock_arrival array_clk]]
 puts $report [format "reference %s %.1f" [get_full_name $reference] [mid_arrival $reference]]
 puts $report [format "edge_registers %d mean_ps %.1f" $edge_count [expr {$edge_total / $edge_count}]]
+puts $report [format "fabric_mean_ps %.1f" [mean_clock_arrival fabric_clk]]
 close $report
 puts [exec cat $::env(OWN_REPORT)]
