@@ -165,7 +165,7 @@ edge stations' 1,088 slot port registers. ``make port-groups`` still reads -3.09
 quadrant's ``scan_out[0]`` in shift at FF on the flow's extraction, where the quadrant's sign-off reads
 +2.2 ps.
 
-``make handoff`` on these layouts (18 min) wrote 15 views a level and passed its GDS, read-back and model
+``make handoff`` on these layouts (under 10 min) wrote 15 views a level and passed its GDS, read-back and model
 checks; the models' arcs lie inside every allowance (*Cattail-MIC integration notes*, Views). The fabric
 clock's mean arrival moved from 154.7 to 232.1 ps at SS with the buffered spine trees. Not run: a release
 run from a clean clone.
