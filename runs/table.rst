@@ -1227,6 +1227,26 @@ on the SRAM's typical-only model are estimates.
      - 0 (sign-off drc)
      - 9510
      - `slot_window.rst`_
+   * - handoff-2
+     - both
+     - make handoff on slot-window-6 and the quadrant of release 2.0, outside a release run: 15 views a level, every check passes, every Liberty arc inside its allowance
+     -
+     -
+     -
+     -
+     -
+     -
+     - `slot_window.rst`_
+   * - ci-lanes-8
+     - both
+     - bash .ci/run on a clean clone of 37ae7a5 with an empty HOME, alone: 10 of 10 lanes pass in 28 min 36 s; both layouts equal to their digests
+     -
+     -
+     -
+     -
+     -
+     -
+     - `ci.rst <../doc/ci.rst>`_
 
 .. _cattail_mic_first_trial.rst: cattail_mic_first_trial.rst
 .. _cattail_mic_regions.rst: cattail_mic_regions.rst
