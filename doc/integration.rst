@@ -254,9 +254,10 @@ Release 2.0
 
 Release 2.0 is a full re-layout of both levels with release 1.1's function
 and spare cells for metal-only ECOs. For the chip nothing changes in the pins,
-their order and layers, the outlines, the supplies or the clock requirements:
-both floorplans are fixed figures, and the layout checks hold the die and the
-quadrant origins to them. The registers and their addresses are release
+their order and layers, the outlines or the supplies: both floorplans are
+fixed figures, and the layout checks hold the die and the quadrant origins to
+them. The clock arrivals that the chip must give the array's flops and the
+NoC's flops change to those of *Slot timing* and *AXI4* above. The registers and their addresses are release
 1.1's. Every standard cell and wire inside the block is placed anew, so the
 block's GDS, netlists, SPEF and timing models must be taken again from
 release 2.0's hand-off.

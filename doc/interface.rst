@@ -594,8 +594,10 @@ transfer while the logic behind it is in reset.
      - The AXI4 and AHB-Lite front ends are cleared: ``axi_awready``,
        ``axi_wready``, ``axi_bvalid``, ``axi_arready`` and ``axi_rvalid`` are
        low from the assertion on. From the first ``fabric_clk`` edge after
-       the assertion ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY, and
-       a transfer offered while the reset is held ends with ERROR. Bursts in
+       the assertion ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY,
+       except that an ERROR response under way at the assertion takes its
+       second cycle there, and a transfer offered while the reset is held
+       ends with ERROR. Bursts in
        flight end when the array side takes the reset, on the third or fourth
        ``array_clk`` edge after the assertion: the DMA engine aborts them,
        drops its queues and collected results and cancels the DMA words held
