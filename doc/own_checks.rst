@@ -195,6 +195,21 @@ loaded net without parasitics, a top whose pins of a group are not four times th
 group with no timed path. ``PORT_UNTIMED`` can name a group and direction that is known to have no path
 (``LEVEL:GROUP:DIRECTION``); it is empty, and should such a group gain a path, the reader stops as well.
 
+These sessions run in the layout tool, whose timer is newer than the OpenROAD that sign-off runs, and the
+two time an output's minimum delay differently when it counts from a reference register. The layout tool
+takes the reference register's clock late, as for a capturing register, and gives back the common part
+of the two clock paths. Sign-off's OpenROAD takes it at the same early delays as the launching register's
+clock. At the quadrant's ``scan_out[0]`` in the shift mode at FF this is the whole difference (run
+``port-groups-ref-1``). With sign-off's FF SPEF of ``quad-signoff-8`` and the reference register that
+sign-off chose (``req_wdata_e4[226]``), the layout tool on the flow's database reads -2.61 ps of hold, and
+the OpenROAD that sign-off runs, on sign-off's copy of the database (the layout tool cannot read its
+format), reads +12.16 ps, sign-off's own figure for that port. Both put the data at 169.43 ps. The
+reference clock arrives at 138.38 ps in the first and at 119.27 ps in the second, and the first gives back
+4.34 ps of common path, 14.77 ps in all. On the flow's own extraction the layout tool picks
+``req_wdata_e4[132]`` and reads -3.09 ps. Outputs whose budgets count from a reference register therefore
+read up to about 15 ps less hold slack here than in sign-off. At the top the chains are timed flat from
+register to register, where no reference register stands in.
+
 Seen to fail
 ------------
 
