@@ -1247,6 +1247,16 @@ on the SRAM's typical-only model are estimates.
      -
      -
      - `ci.rst <../doc/ci.rst>`_
+   * - port-groups-ref-1
+     - mic_quad
+     - quadrant's scan_out[0] hold in shift at FF, sign-off's FF SPEF of quad-signoff-8, reference register req_wdata_e4[226] in both: -2.61 ps in the layout tool, +12.16 ps in the OpenROAD that sign-off runs (sign-off's own item +12.17 ps); the layout tool takes the reference clock late (138.38 ps, 4.34 ps common path back), sign-off's early (119.27 ps)
+     -
+     -
+     - -2.61 / +12.16
+     -
+     -
+     -
+     - `own_checks.rst <../doc/own_checks.rst>`_
 
 .. _cattail_mic_first_trial.rst: cattail_mic_first_trial.rst
 .. _cattail_mic_regions.rst: cattail_mic_regions.rst
