@@ -546,7 +546,8 @@ clock-to-output delays, so hold at the neighbour's flops is judged by the
 block's SDC in sign-off, not from this table.
 
 Release 2.0's models (``make handoff`` on the layouts of ``top-signoff-11``,
-outside a release run) give the arcs below, with the allowances taken as
+first outside a release run and then in run ``release-2.0``, whose Liberty
+reports are identical) give the arcs below, with the allowances taken as
 above from that run's mean arrivals (``make slot-arrivals``: 398.4, 306.5
 and 254.0 ps for ``array_clk`` and 232.1, 173.6 and 140.6 ps for
 ``fabric_clk`` at SS, TT and FF) and, for ``slot_``, the widened budgets of

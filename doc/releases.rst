@@ -22,9 +22,9 @@ the README. This document keeps the earlier releases and how to build them.
      - SIGNOFF PASS for the quadrant and release 1.0's top, SIGNOFF OPEN for
        the ECO's top (two of its own goals missed)
    * - 2.0
-     - see the README
-     - see the README
-     - see the README
+     - 59f2fc0
+     - ``release-2.0`` (``runs/release_2_0.rst``)
+     - SIGNOFF PASS at both levels with the release bars
 
 Building an earlier release
 ---------------------------
@@ -39,7 +39,9 @@ top, and signs off all three. Run ``release-1.1`` rebuilt both release 1.0
 layouts byte for byte from that commit (``final.def`` sha256 6815f150... and
 54c4086a...). ``make handoff`` at the same commit writes the views of both
 releases. Release 1.0 alone is ``make signoff-quad signoff-top own-checks
-scan-check reset-x-check`` at either commit.
+scan-check reset-x-check`` at either commit. At 59f2fc0 ``make signoff
+SIGNOFF_RELEASE=1`` rebuilds release 2.0, whose ``final.def`` files run
+``release-2.0`` rebuilt byte for byte (sha256 e54a1a9f... and 8643f7df...).
 
 Release 1.0
 -----------

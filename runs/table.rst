@@ -1257,6 +1257,16 @@ on the SRAM's typical-only model are estimates.
      -
      -
      - `own_checks.rst <../doc/own_checks.rst>`_
+   * - release-2.0
+     - both
+     - make signoff SIGNOFF_RELEASE=1 SIGNOFF_JOBS=8 and make handoff on a fresh clone of 59f2fc0: SIGNOFF PASS mic_quad (29 checks) and cattail_mic (30 checks) under the release bars, every own check, scan shift, reset check and spare check passing, both layouts equal to their digests, 15 hand-off views a level; 2 h 0 min 47 s and 8 min 48 s
+     - quadrant +5.1, top +6.3
+     - 0
+     - quadrant +2.2, top +6.8
+     - 0
+     - 0 (sign-off drc)
+     - 5115 / 9510
+     - `release_2_0.rst`_
 
 .. _cattail_mic_first_trial.rst: cattail_mic_first_trial.rst
 .. _cattail_mic_regions.rst: cattail_mic_regions.rst
@@ -1277,3 +1287,4 @@ on the SRAM's typical-only model are estimates.
 .. _hold_buffers.rst: hold_buffers.rst
 .. _relayout.rst: relayout.rst
 .. _slot_window.rst: slot_window.rst
+.. _release_2_0.rst: release_2_0.rst
