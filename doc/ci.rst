@@ -121,6 +121,10 @@ releases 1.0 and 1.1 (ten lanes, and thirteen in ``ci-lanes-4`` and
      - 37ae7a5
      - 28 min 36 s, all ten lanes pass
      - nothing
+   * - ``ci-lanes-9``
+     - 1382720
+     - 30 min 28 s, all ten lanes pass
+     - nothing
 
 In ``ci-lanes-6``, the first run of release 2.0's ten lanes, nine passed:
 ``ci-bench`` 291 s, ``ci-quad-flow`` 365 s, ``ci-top-place`` 213 s,
@@ -152,3 +156,13 @@ their digests: ``ci-quad-flow`` 113 s, ``ci-bench`` 145 s, ``ci-top-place``
 lane sets the critical path (``ci-quad-flow``, ``ci-top-place``,
 ``ci-top-route``, ``ci-checks``). The run stays 1 min 24 s inside the
 30-minute aim.
+
+In ``ci-lanes-9``, on the commit after the bench's new reset checks, every
+lane passed and both rebuilt layouts matched their digests again:
+``ci-quad-flow`` 128 s, ``ci-bench`` 163 s, ``ci-top-place`` 122 s,
+``ci-quad-early`` 196 s, ``ci-mutants`` 563 s, ``ci-quad-checks`` 13 s,
+``ci-top-early`` 362 s, ``ci-top-route`` 1,511 s, ``ci-eqcheck-top`` 11 s and
+``ci-checks`` 66 s, 1,828 s in all. The top's route lane took 105 s longer
+than in ``ci-lanes-8`` on the same layout, and the run ended 28 s over the
+30-minute aim. The route's thread count is fixed at 4, since the digests hold
+the layout that this count gives.

@@ -1267,6 +1267,16 @@ on the SRAM's typical-only model are estimates.
      - 0 (sign-off drc)
      - 5115 / 9510
      - `release_2_0.rst`_
+   * - ci-lanes-9
+     - both
+     - bash .ci/run on a clean clone of 1382720 with an empty HOME, alone: 10 of 10 lanes pass in 30 min 28 s (top route lane 1,511 s); both layouts equal to their digests
+     -
+     -
+     -
+     -
+     -
+     -
+     - `ci.rst <../doc/ci.rst>`_
 
 .. _cattail_mic_first_trial.rst: cattail_mic_first_trial.rst
 .. _cattail_mic_regions.rst: cattail_mic_regions.rst
