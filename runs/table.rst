@@ -1247,6 +1247,16 @@ on the SRAM's typical-only model are estimates.
      -
      -
      - `ci.rst <../doc/ci.rst>`_
+   * - bench-reset-1
+     - cattail_mic
+     - bench of 59f2fc0 (AHB-Lite outputs at every edge of a fabric reset, cases ce and cf, third read pause only where slots use every other bank cycle): 11 runs pass on the RTL of 59f2fc0 (15.7 s of simulation); fabric_reset fails with 19 errors on c351558's RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - `tb/README.rst <../tb/README.rst>`_
    * - port-groups-ref-1
      - mic_quad
      - quadrant's scan_out[0] hold in shift at FF, sign-off's FF SPEF of quad-signoff-8, reference register req_wdata_e4[226] in both: -2.61 ps in the layout tool, +12.16 ps in the OpenROAD that sign-off runs (sign-off's own item +12.17 ps); the layout tool takes the reference clock late (138.38 ps, 4.34 ps common path back), sign-off's early (119.27 ps)
