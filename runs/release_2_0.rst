@@ -73,6 +73,12 @@ The layouts are those of ``quad-relayout-4`` and ``slot-window-6``, byte for byt
 ``final.def`` matches ``tools/base_layout/mic_quad.txt`` (292,377 components, sha256 e54a1a9f...) and the
 top's matches ``tools/base_layout/cattail_mic.txt`` (1,459,622 components, sha256 8643f7df...).
 
+.. image:: cattail_mic_slot_window.png
+   :width: 520
+
+The top as this run rebuilt it (the picture of ``slot-window-6``, the same layout; the quadrant's is
+``mic_quad_relayout.png``).
+
 Figures
 -------
 
